@@ -44,3 +44,8 @@ build/%/5_place.odb: build/%/4_pdn.odb flow/place.tcl flow/scan_stitch.tcl
 
 clean:
 	rm -rf build/pcg_lane build/nufenen_pcg
+
+# MODEL CHECKS (outside CI)
+.PHONY: model
+model:
+	$(MAKE) -f model/Makefile model

@@ -1,0 +1,84 @@
+Nufenen-PCG design review
+=========================
+
+The plan was reviewed before design work by reading the requirements and the plan alone and working concrete cases through them. Each finding below was shown with a failing case and changed the plan. A second reading of the plan against the requirements added S1 and S2. The last column names the bench run (``+test=NAME``), model check or flow run that covers the finding. A finding whose covering test does not pass yet is listed under open items in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - An update reads word w at edge E and writes at E+2. A second op on w reads at E+1 and gets the old value, or at E+2 on the same edge as the write, which the macro leaves undefined. With one forwarding register the first weight is lost, and a drain of w returns a sum without it.
+     - Forward the writes of both ops ahead, the younger winning, into drains too. A same-edge read and write of one word is never relied on. A drain holds exactly the updates whose read came before its own.
+     - Pipeline model check (``make model``); ``same_word``, ``drain_race``
+   * - R2
+     - serious
+     - If steps run on after a walk's end, which is known 12 edges after issue, a descriptor of 64 synapses costs 64 + 1 + 12/k cycles, and at Q = 4 the rate falls to about 3,780 per kcycle.
+     - The issuer stops a slot once its next word plus its steps in flight reaches the end. The workload uses at least 128 synapses a lane a descriptor.
+     - ``workload`` (``FIGURE synapses_per_kcycle``)
+   * - R3
+     - serious
+     - If the slot number entered the generator's counter, the same spike in slot 0 one timestep and slot 5 the next would regenerate other targets and weights.
+     - The counter is the lane number and the step number only. Source and projection enter through the stream key.
+     - ``queue_fill``
+   * - R4
+     - serious
+     - Walk position and bank interleave were both called the lane-local index. Descriptors with bases 0 and 4 both reach target 4 but would use different banks, so one neuron lives in two words and a drain misses one.
+     - The walk state is the lane word (target >> 2), bank = word[1:0], row = word[9:2], as ``drain_addr`` counts. The first owned target is base + ((lane - base) mod 4).
+     - ``queue_fill`` (bases not a multiple of 4)
+   * - R5
+     - serious
+     - The lanes clear their words for about 256 cycles after reset. With only ``spike_ready`` held low, a drain 10 cycles after reset returns old data and its zero write collides with the clear on port B.
+     - ``drain_ready`` and ``drain_idle`` stay low until every lane has finished the clear, and during self-test.
+     - ``core_reset``
+   * - R6
+     - serious
+     - ``bist_start`` with 2,000 updates in flight raises the test enable while memory enables are high, which the macro forbids for a cycle either side. Updates after it vanish and drains return March data.
+     - Entry closes the ports, waits for idle, holds the enables low a cycle, then raises the test enables. Exit mirrors it and reruns the clear. The tables must be loaded again.
+     - ``bist``
+   * - R7
+     - serious
+     - A four-phase handshake across a core-only reset: the core raises the acknowledge, resets, sees the request still high, repeats the access, and its stale acknowledge completes the next request with wrong data.
+     - After a core reset the core side waits for a real sample of the request. A request that is then high is answered with ``reg_ack`` and ``reg_error`` and not executed. Address and data holding registers have no reset.
+     - ``core_reset``, ``mgmt_reset``
+   * - R8
+     - serious
+     - A descriptor written as four words is half written for about 45 core cycles. A spike that fetches it sees a new base with an old count and walks past word 1,023 onto targets 0 to 3,071.
+     - Words 0 to 2 are staged and word 3 writes all 128 bits to both macros in one cycle. Walks stop at target 4,095 whatever the descriptor says.
+     - ``rewrite``; the reference model clips base + count at 4,096
+   * - R9
+     - serious
+     - Metal1 and Metal5 are both horizontal. A lane grid of Metal1 rails and Metal5 straps reaches only the rails under a strap, so most rails float.
+     - Vertical TopMetal1 straps with via stacks to the rails are the lane's supply pins. Metal5 straps cross the banks' Metal4 pins. The top's TopMetal1 straps coincide with the lane's.
+     - Power grid check at the lane's floorplan; ``grid`` and ``ir`` at both levels
+   * - R10
+     - serious
+     - A generator stage holding a key injection chains add, xor, add, xor, add, which needs at least 5.9 ns of the 6.3 ns available at the slow corner.
+     - Eight stages of two additions. The edge is won back by letting the bank sample its read address from the index stage.
+     - Placed timing at the slow corner
+   * - R11
+     - minor
+     - At 47% utilization without halos, the lane starts at 50% once 10 um halos are counted. The sign-off utilization figure counts the banks and reads about 65%.
+     - Lane outline derived with halos. Starting utilization is cell area over core less banks and halos, measured by the project's own script.
+     - Floorplan check in CI
+   * - R12
+     - minor
+     - The platform's track file gives Metal4 an x pitch of 0.42 um against the technology LEF's 0.48, so a lane placed on a 1.92 um grid sits off the top's reserved tracks.
+     - Tracks from the technology LEF. Lane origins on a common multiple of 1.92 um and the strap pitch. The rule check reads the tracks from the database.
+     - Rule check on each level's routed database
+   * - S1
+     - serious
+     - The tables are loaded and spikes are fetched when ``core_rst_n`` falls close to a clock edge. The flops on the tables' address, enable and write pins clear inside the macro's setup and hold window, so the macro can select two rows or write part of a word. Only the accumulators are cleared after reset, so later spikes use damaged descriptors, and neither RTL simulation nor static timing shows it.
+     - A core reset makes both tables invalid. ``CTRL.ENABLE`` is 0 after it, and ``spike_ready`` stays low until software has reloaded the tables and set ``ENABLE``.
+     - ``core_reset``
+   * - S2
+     - serious
+     - The manager raises ``reg_req`` while only the core domain is in reset. After the release the core side waits for the request to fall and the manager waits for the acknowledge, so both hang. With a request synchronizer that resets to 0, a write cut by the reset with ``reg_req`` still high is first seen as low, then as a new rising request, and is executed although it should end with an error.
+     - After a core reset the core side waits until its synchronizer holds a sample of ``reg_req`` taken after the release. A request that is then high, whenever it rose, is answered with ``reg_ack`` and ``reg_error`` and not executed, and the core side waits for it to fall.
+     - ``core_reset``

@@ -1,0 +1,319 @@
+Nufenen-PCG implementation plan
+===============================
+
+Nufenen-PCG is the procedural connectivity generator of a neuromorphic chip. Synapses are regenerated, never stored. A spike from the chip router selects a population, the population selects a run of projection descriptors, and each descriptor is broadcast to four identical lanes. Each lane walks its quarter of the 4,096 target neurons with a geometric skip process, samples a weight for each hit, and adds it into a 32-bit current accumulator. The neuron cores drain the accumulators between timesteps. The block is closed in IHP SG13G2 at 133 MHz as a top level ``nufenen_pcg`` and a hardened lane ``pcg_lane`` placed four times.
+
+The ports, registers and the exact arithmetic are specified in *Nufenen-PCG interface*. This note holds the structure, the budgets and the physical plan, and derives the main sizes and margins.
+
+Units
+-----
+
+Top level
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Spike input
+     - Skid register on the spike link. ``spike_ready`` is a register output.
+   * - Population lookup
+     - 256x32 single-port table (``RM_IHPSG13_1P_256x32_c2_bm_bist``) giving first descriptor and count
+   * - Descriptor fetch
+     - Two 256x64 single-port tables side by side (``RM_IHPSG13_1P_256x64_c2_bm_bist``), one descriptor a cycle
+   * - Key mix and bus driver
+     - One add-rotate-xor round forms the stream key. The 105-bit bus word goes to all four lanes when each holds a credit.
+   * - Register port
+     - Four-phase handshake on ``mgmt_clk``, crossing into ``core_clk`` through two-flop synchronizers with qualified holding registers
+   * - Drain front end
+     - East-edge input and output registers, ``drain_idle`` and ``drain_ready``
+   * - Self-test controller
+     - March C- over all 19 macros, both ports of the lane banks
+   * - Reset control
+     - Synchronizers for both domains and a registered reset fan-out to the lanes
+
+Lane
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Descriptor queue
+     - ``QUEUE_DEPTH`` slots, each with a descriptor and its walk state (next word, last word, step number, steps in flight)
+   * - Step issuer
+     - Picks an eligible slot round-robin each cycle. A slot is eligible while its next word plus its steps in flight is below its end, because every step advances at least one word.
+   * - ARX generator
+     - Threefry-style 2x32, 13 rounds, eight stages of two additions
+   * - Skip unit
+     - Leading-zero count and log table, then a 16x16 multiply over two stages
+   * - Weight sampler
+     - Byte sum, scale and saturate, beside the skip unit
+   * - Index stage
+     - Adds the gap to the slot's next word, drops steps past the end, frees slots, and drives the bank read address
+   * - Accumulate
+     - Four 2-port 256x32 banks (``RM_IHPSG13_2P_256x32_c2_bm_bist``), read on port A, written on port B, two forwarding registers
+   * - Bank self-test
+     - Applies the top's March commands to the banks and keeps a sticky fail flag
+
+The generator's counter is the lane number and the step number only. The source and projection enter through the stream key, so the same spike regenerates the same synapses whatever queue slot it lands in.
+
+Latency and throughput
+----------------------
+
+The latency budget counts core clock edges from the edge at which a spike is accepted, with no contention and an empty queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - Spike accepted into the input register
+   * - 1
+     - Population table samples its address
+   * - 2
+     - Population word captured
+   * - 3
+     - Descriptor tables sample their address
+   * - 4
+     - Descriptor captured
+   * - 5
+     - Key mix, bus register at the top
+   * - 6
+     - Lane input register
+   * - 7
+     - Queue slot written
+   * - 8
+     - Step issued
+   * - 9 to 16
+     - ARX generator, eight stages
+   * - 17
+     - Leading-zero count and log table
+   * - 18, 19
+     - 16x16 multiply
+   * - 20
+     - Index stage adds the gap, and the bank samples the read address from it
+   * - 21
+     - Read data captured
+   * - 22
+     - Add, forward, port B samples the write
+
+That is 22 edges against the limit of 24. The two spare edges are kept for a repeater stage on the descriptor bus, which crosses up to 2.5 mm of the die. Every SRAM output is captured in a flop with at most one mux ahead of it, because the tables' clock-to-output is 5.2 to 5.6 ns at the slow corner.
+
+Each lane retires one synapse a cycle, so the block peaks at four. A descriptor of L synapses in a lane costs L + 1 issue cycles, because the issuer never issues a step that cannot hit. The workload run must reach 3,800 synapses per 1,000 cycles, which is 95% of the peak. A drain costs each lane one issue cycle.
+
+Accumulator ordering
+--------------------
+
+An update reads its word at edge E, captures it at E+1, and writes the sum at E+2. Two later ops of the same word can therefore read before the write lands, one of them on the same edge as the write, which the macro does not resolve. The two writes ahead are kept in forwarding registers and compared on bank and row, and the younger one wins. A drain goes down the same pipeline, returns the forwarded word and writes zero, and its zero is forwarded like any other write. So a drain returns exactly the updates whose bank read came before its own, and the ordering of updates and drains of one word is the order of their bank reads.
+
+Model checks of the accumulator ordering
+----------------------------------------
+
+We check the update and drain ordering of one lane with two Murphi models, explored exhaustively by rumur. ``make model`` builds and runs both, together with broken variants that must fail. It fails if the planned design shows an error or if a broken variant passes.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model steps the lane's read, add and write pipeline one ``core_clk`` edge at a time. At every edge the index stage takes an update of a word with a weight, a drain of a word, or a bubble, chosen freely. At the read edge E port A samples bank and row. The read data is captured at E + 1, and at E + 2 the sum, or zero for a drain, is written through port B. The add takes the youngest match of ``wr1`` (the write of the previous edge) and ``wr2`` (the write of the edge before), compared on bank and row. A drain returns the forwarded word.
+
+A read of a word that port B writes on the same edge returns either the old or the new word, and the model tries both. A shadow sum per word follows the updates in the order of their bank reads and is zeroed by each drain read. Every drained word must equal the shadow sum at the drain's read, and every word must equal its shadow sum whenever the pipeline is empty. The model has two banks of two rows, weights 1 and 2, and words that wrap at 4, so a single lost or extra update always changes a sum.
+
+Message model
+~~~~~~~~~~~~~
+
+The message model covers one lane word. The step issuer, port A, the add stage, port B, the drain front end and the control for the clear and the self-test exchange messages, and a message that arrives in a state that does not expect it is an error. A word holds the set of updates summed into it, so a double count is seen directly. One run allows four updates, three drains, two core resets and two self-tests, in any order. The checks are:
+
+- every update ends in exactly one drained word or in the word left in the bank, unless a core reset or a self-test discards it as the interface allows,
+- a drain returns exactly the updates whose bank read came before its own, and drained words return in order,
+- no update is added into a word that has not been cleared since a reset or a self-test,
+- port A and port B take functional traffic only in functional mode and clear writes only during the clear,
+- no state is stuck other than the idle end of a run.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Variant
+     - States
+     - Time
+     - Result
+   * - Pipeline
+     - As planned
+     - 787,431
+     - 11 s
+     - No error
+   * - Pipeline
+     - ``wr1`` alone
+     - 9,946
+     - < 1 s
+     - Update lost
+   * - Pipeline
+     - Older write wins
+     - 20,339
+     - < 1 s
+     - Update lost
+   * - Pipeline
+     - Row compared without bank
+     - 1,092
+     - < 1 s
+     - Update of another word added
+   * - Message
+     - As planned
+     - 856,056
+     - 2 s
+     - No error
+   * - Message
+     - Self-test entry without the idle wait
+     - 190
+     - < 1 s
+     - Drain read reaches port A with its enable low
+   * - Message
+     - Ports open when the clear write is sent
+     - 6
+     - < 1 s
+     - Word not cleared at the first idle
+
+Times are for four threads. A broken variant runs on one thread, so its trace is a shortest one.
+
+Bench cases
+~~~~~~~~~~~
+
+Each counterexample gives a bench case. The ops below are those the index stage presents at consecutive read edges, and a bubble can be any op on another word. Words 5 and 4 share row 1 and sit in banks 1 and 0. Every weight is 1 and every word starts at zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Ops at consecutive read edges
+     - Correct
+     - Faulty
+   * - ``wr1`` alone
+     - update 5, bubble, update 5
+     - word 5 holds 2
+     - 1
+   * - ``wr1`` alone
+     - update 5, bubble, drain 5
+     - drain returns 1
+     - 0
+   * - Older write wins
+     - update 5, update 5, update 5
+     - word 5 holds 3
+     - 2
+   * - Older write wins
+     - update 5, update 5, drain 5
+     - drain returns 2
+     - 1
+   * - Row compared alone
+     - update 5, update 4
+     - word 4 holds 1
+     - 2
+   * - Row compared alone
+     - update 5, drain 4
+     - drain returns 0
+     - 1
+
+The two ``wr1`` cases show the fault only when the macro returns the old word for a read on the edge that writes it. The simulation model of the macro must therefore return the old word or X on that edge, or the cases pass with the fault present.
+
+The message model adds two cases at the top level. When ``bist_start`` rises within 14 cycles after a drain is accepted, before the drain's bank read, the drain must still return its words and the self-test must pass. After a core reset, a drain of every word accepted from the first cycle that ``drain_ready`` is high must return zero, including the last row the clear writes.
+
+Decisions
+~~~~~~~~~
+
+- Updates and drains are ordered by the edge of their bank read, and the shadow sums are taken at that edge.
+- The forwarding registers belong to edges, not to ops. A bubble leaves an invalid register, and a drain's zero write is forwarded like a sum.
+- In the message model, port A reads only while at most two ops wait for their writes. This stands for the fixed latency, which places the write of the op three ahead before every read. With one word the op ahead always matches, so forwarding depth is left to the pipeline model.
+- Idle at self-test entry includes drains already accepted. Their words are returned before the enables drop.
+- A core reset leaves the word undefined, and the march does too, although March C- ends on zeros. The clear that follows must therefore be shown to land before the ports open.
+- The clear counts as done when its write has landed in the bank, not when it was sent.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Four lanes, the top's fan-out, the drain return path and its 17 edges of latency.
+- The descriptor walk and the timing of the issue slot that a drain takes. The message model gives a waiting drain priority and no more.
+- The macro's behaviour in test mode and on an edge where an enable and a test enable change together. The cycle with every enable low is a state in which any access is an error.
+- A core reset inside the pipeline model, and resets that hit the bank during the clear.
+- Larger sizes. The pipeline model stops at two banks of two rows and four values, and the message model at the budgets above.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` (7.5 ns) clocks everything except the management side of the register port, which runs on ``mgmt_clk`` (20 ns). The two clocks are asynchronous and meet only in the register port's synchronizers. Clock gates are built from ``sg13g2_slgcp_1`` behind a wrapper, on queue slots, wide pipeline stages and SRAM clocks, with the test enable tied to ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Settings
+   * - ``func``
+     - ``scan_mode`` and ``scan_en`` are 0, the self-test controller is idle
+   * - ``bist``
+     - As ``func``, with the controller driving every macro's test port. Functional ports stay constrained.
+   * - ``shift``
+     - ``scan_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz from the tester
+
+Both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain. While ``scan_mode`` is 1 the internal resets come straight from the pins. The lanes take a registered copy of the core reset from the top. Scan chains never mix clock domains, so no lockup latch is needed between domains. The top has three chains on ``core_clk`` and one on ``mgmt_clk``, and each lane has four.
+
+A reset of one domain leaves the other able to finish or refuse its current transfer. Because a core reset can land inside a table access, it invalidates both tables, and spikes are refused until software has reloaded them and set ``CTRL.ENABLE``.
+
+Floorplan
+---------
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane's starting utilization is its synthesized standard-cell area, with scan flops in, over its placeable area, which is the core less the banks and their 10 um halos. The target is 47%. The sign-off utilization figure counts the banks too and reads higher.
+
+The lane's width is fixed by the die's shape. With four lanes of width ``w`` side by side, three channels of 40 um and 10 um margins, the die is ``W = 4w + 140`` um wide and ``W / 1.6`` high. The band at the north is as tall as the keep-out, ``W / 6``, and the south strip takes 80 um plus 20 um of margins. The lane height is then
+
+.. code-block:: text
+
+   h = (4w + 140) (1/1.6 - 1/6) - 100 = 1.833 w - 35.8   (um)
+
+and the lane area ``A = w h`` fixes ``w``. With the planned 16,000 cells of about 20 um2 each, the placeable area at 47% is about 0.68 mm2, the banks take 0.385 mm2, and their halos about 0.03 mm2, so ``A`` is about 1.14 mm2 and the lane is about 800 um by 1,430 um. The bank column (four banks of 136.97 um and two interface strips) takes the southern 0.65 mm, and the queue and generator sit in the northern 0.75 mm, so the data flows south.
+
+The banks sit in back-to-back pairs. Their pins are on one long edge, so each pair faces a shared interface strip that holds both banks' accumulate datapath.
+
+Die
+~~~
+
+The die is 1.6:1 landscape, about 3.34 mm by 2.09 mm. The keep-out for the process monitor and its ESD clamp is a square of one sixth of the width, about 0.56 mm, at the north-east corner, blocked for placement and every routing layer. The band along the north edge, west of the keep-out, holds the three tables with their pins facing south, and the top's own logic. Spike, register port, clocks and resets enter on the west edge within the band. The four lanes stand below the band in R0. The channels between them are plain, 40 um wide and hold no cells. The drain pins sit on the east edge at its south end, below the keep-out, and scan and self-test pins on the south edge.
+
+Each lane takes the descriptor and self-test buses, its clock and its reset in the western 0.2 mm of its north edge. Every lane can reach that window, including the one under the keep-out, whose western 0.26 mm lies outside it. The bus leaves the band's south edge and passes the keep-out's west side to reach the last lane.
+
+Tracks follow the technology LEF: Metal2 and Metal4 at 0.48 um in x, Metal1, Metal3 and Metal5 at 0.42 um in y. Lane origins lie on a common multiple of four Metal4 pitches (1.92 um) and the TopMetal1 strap pitch, so that reserved tracks and supply straps line up across the levels.
+
+Power grid
+----------
+
+Metal1 and Metal5 are both horizontal, so rails reach the grid only through vertical TopMetal1 straps, by via stacks at each crossing. In a lane the grid is Metal1 rails, Metal5 straps across the banks' upright Metal4 supply pins, and vertical TopMetal1 straps, which are the lane's supply pins. Lane signals stay on Metal1 to Metal5. The top's TopMetal1 straps run over the whole die except the keep-out, at the same pitch, and coincide with the lanes' straps. They are the block's supply pins. TopMetal2 belongs to the chip.
+
+The static drop limit of 2.5% per rail is shared out between the levels, since their drops add: 1.5% inside a lane, and 1.0% from the block pins to the lane pins and the top's cells.
+
+Manufacturability rules
+-----------------------
+
+A script reads the installed kit (technology LEF, cell LEF and Liberty) and writes the three rules as flow settings, which the flow applies from the floorplan on:
+
+- Clock nets route on Metal4 and Metal5 only, from the block pin to the buffers ahead of the leaves.
+- Every flop, and every cell with four or more signal pins, gets one site of padding on each side.
+- One Metal4 track in four, every fourth track from the die origin, is reserved across the whole outline for the chip's spike network. Power via stacks keep their Metal4 off those tracks too.
+
+The banks' own Metal4 lies under reserved tracks. It belongs to the macro, and the rule check lists it as the macro's.
+
+Clock tree
+----------
+
+Clock nets from the pin to the buffers ahead of the leaves are routed on Metal4 and Metal5. The top's tree drives the four lane clock pins and the top's own registers, and the insertion delay from ``core_clk`` to any lane register must stay within 5.1 ns. SRAM clock pins are tapped off the tree ahead of their registers, by about 0.5 to 1 ns at the slow corner, because the banks need up to 1.4 ns of hold on address and data and give read data late.
+
+Verification
+------------
+
+The reference model and the self-checking testbench are written from *Nufenen-PCG interface*, apart from the RTL. The bench loads the tables over the register port, drives spikes and drains, and compares every drained word with the model. Words that a drain races with updates are checked by conservation, and exactly where the drain is issued with ``drain_idle`` high. Its runs cover the workload, the latency case and each finding of the design review.
