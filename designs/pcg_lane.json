@@ -1,0 +1,78 @@
+{
+  "top": "pcg_lane",
+  "files": [
+    "rtl/pcg_pkg.sv",
+    "rtl/common/pcg_clock_gate.sv",
+    "rtl/common/pcg_sync.sv",
+    "rtl/common/pcg_sram_2p_256x32.sv",
+    "rtl/lane/pcg_desc_queue.sv",
+    "rtl/lane/pcg_step_issuer.sv",
+    "rtl/lane/pcg_arx.sv",
+    "rtl/lane/pcg_skip.sv",
+    "rtl/lane/pcg_weight.sv",
+    "rtl/lane/pcg_index_stage.sv",
+    "rtl/lane/pcg_accumulate.sv",
+    "rtl/lane/pcg_lane_bist.sv",
+    "rtl/lane/pcg_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "nufenen_pcg_tb",
+    "files": [
+      "rtl/common/pcg_reset_sync.sv",
+      "rtl/common/pcg_sram_1p_256x32.sv",
+      "rtl/common/pcg_sram_1p_256x64.sv",
+      "rtl/top/pcg_reset_ctrl.sv",
+      "rtl/top/pcg_spike_in.sv",
+      "rtl/top/pcg_fetch.sv",
+      "rtl/top/pcg_key_mix.sv",
+      "rtl/top/pcg_desc_bus.sv",
+      "rtl/top/pcg_reg_mgmt.sv",
+      "rtl/top/pcg_reg_core.sv",
+      "rtl/top/pcg_drain_front.sv",
+      "rtl/top/pcg_bist_ctrl.sv",
+      "rtl/top/nufenen_pcg.sv",
+      "tb/pcg_model_pkg.sv",
+      "tb/nufenen_pcg_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/pcg_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/pcg_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_synapses_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

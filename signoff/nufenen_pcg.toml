@@ -1,0 +1,41 @@
+include = "signoff/nufenen_pcg.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/nufenen_pcg/1_synth.v"
+odb = "build/nufenen_pcg/6_final.odb"
+gds = "build/nufenen_pcg/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "pcg_lane"
+lef = "build/pcg_lane/pcg_lane.lef"
+gds = "build/pcg_lane/6_final.gds"
+lib = { slow = "build/pcg_lane/pcg_lane_slow.lib", typical = "build/pcg_lane/pcg_lane_typ.lib", fast = "build/pcg_lane/pcg_lane_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nufenen_pcg_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/nufenen_pcg_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nufenen_pcg_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"

@@ -1,0 +1,38 @@
+include = "signoff/pcg_lane.limits.toml"
+design = "designs/pcg_lane.json"
+
+[files]
+synth = "build/pcg_lane/1_synth.v"
+odb = "build/pcg_lane/6_final.odb"
+gds = "build/pcg_lane/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pcg_lane_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/pcg_lane_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcg_lane_shift.sdc"]
+
+# The lane's ports face registers of the top across the die. Each side
+# keeps a third of the period, which leaves the top's wire two thirds.
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
