@@ -2,7 +2,7 @@
 package pcg_pkg;
 
   // SIZING
-  localparam int QUEUE_DEPTH = 8;                 // descriptor slots per lane, 4 to 16
+  localparam int QUEUE_DEPTH = 6;                 // descriptor slots per lane, 4 to 16
   localparam int LANES = 4;
   localparam int LANE_SCAN_CHAINS = 4;
   localparam int TOP_SCAN_CHAINS = 4;             // chains 0 to 2 on core_clk, chain 3 on mgmt_clk

@@ -34,6 +34,56 @@ sdc = ["constraints/nufenen_pcg_bist.sdc"]
 name = "shift"
 sdc = ["constraints/nufenen_pcg_shift.sdc"]
 
+# Shift mode keeps the functional budgets of the locked interfaces.
+[[timing.port]]
+name = "spike_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "drain_*"
+modes = ["shift"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Self-test and scan pins on the south edge keep half a core_clk period
+# outside, as the drain port does.
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Clocks and resets carry no budget, only the driver.
+[[timing.port]]
+name = "*_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "sg13g2_buf_4"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

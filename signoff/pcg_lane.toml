@@ -21,11 +21,23 @@ sdc = ["constraints/pcg_lane_bist.sdc"]
 name = "shift"
 sdc = ["constraints/pcg_lane_shift.sdc"]
 
-# The lane's ports face registers of the top across the die. Each side
-# keeps a third of the period, which leaves the top's wire two thirds.
+# The reset comes from a register of the top, so it is timed for recovery
+# and removal; two thirds of the period stay inside the lane for its tree.
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+
+# The lane number comes from tie cells beside the lane's pins.
+[[timing.port]]
+name = "lane_id*"
+input_ns = [0.0, 0.5]
+driver = "sg13g2_buf_4"
+
+# The other ports face registers of the top across the die. The lane keeps
+# a third of the period, which leaves the top's wire two thirds.
 [[timing.port]]
 name = "*"
-modes = ["func", "bist"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"

@@ -1,0 +1,2 @@
+set sdc_mode bist
+source constraints/pcg_lane.sdc
