@@ -33,8 +33,16 @@ foreach line [split [tee -q -s result.string dump t:pcg_lane] "\n"] {
 hierarchy -check -top $level
 
 # GENERIC SYNTHESIS
-# State machines keep the encoding of the RTL, so that registers keep their names.
-synth -top $level -flatten -nofsm -extra-map +/choices/kogge-stone.v
+# The lane reset copies are equal flops that would merge into one driving all
+# four lanes across the die, so they are kept apart.
+yosys proc -norom
+setattr -set keep 1 {c:*g_lane_reset*}
+
+# State machines keep the encoding of the RTL, so that registers keep their
+# names. The generic pass runs without ABC, whose fast mapping folds the
+# Kogge-Stone carry trees back into ripple chains before the timed mapping
+# below can see them.
+synth -top $level -flatten -nofsm -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # REGISTERS

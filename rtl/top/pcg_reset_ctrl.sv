@@ -12,8 +12,6 @@ module pcg_reset_ctrl
   output logic [LANES-1:0] lane_rst_n
 );
 
-  logic [LANES-1:0] lane_rst_q;
-
   // SYNCHRONIZERS
   pcg_reset_sync u_core_sync (
     .clk        (core_clk),
@@ -32,14 +30,19 @@ module pcg_reset_ctrl
   // LANE FAN-OUT
   // One flop per lane, so each copy can sit beside its lane and the long
   // wire is a plain register path rather than part of the synchronizer.
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      lane_rst_q <= '0;
-    end else begin
-      lane_rst_q <= '1;
-    end
-  end
+  // The copies are equal by design, and synthesis keeps them apart by name.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_reset
+    logic released;
 
-  assign lane_rst_n = scan_mode ? {LANES{core_rst_n}} : lane_rst_q;
+    always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        released <= 1'b0;
+      end else begin
+        released <= 1'b1;
+      end
+    end
+
+    assign lane_rst_n[lane] = scan_mode ? core_rst_n : released;
+  end
 
 endmodule
