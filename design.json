@@ -63,8 +63,19 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=hazard",
+      "+test=geometry",
+      "+test=race",
+      "+test=bist",
+      "+test=core_reset",
+      "+test=mgmt_reset",
+      "+test=regmap",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/pcg_model_pkg.sv",

@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner for setup and the fast corner for hold, with 5% OCV and the specification's uncertainty, from the flow's own reports (estimated parasitics at placement). Area is the standard-cell area after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - Change
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - L1
+     - ``pcg_lane``
+     - placement
+     - first flow, Q = 8, generic ABC pass and area-recovering timed script
+     - -1.66
+     - -44.6
+     - -0.18
+     - not routed
+     - not routed
+     - 315,172
+   * - L2
+     - ``pcg_lane``
+     - placement
+     - Q = 6, timed script without ``dc2`` and ``dch``
+     - -1.08
+     - -52.3
+     - -0.10
+     - not routed
+     - not routed
+     - not recorded
+   * - L3
+     - ``pcg_lane``
+     - placement
+     - Q = 6, generic pass without ABC (``synth -noabc``)
+     - -0.96
+     - -19.2
+     - -0.16
+     - not routed
+     - not routed
+     - 316,607
+   * - L4
+     - ``pcg_lane``
+     - placement
+     - as L3 with the timed script of L2
+     - -0.92
+     - -19.9
+     - -0.18
+     - not routed
+     - not routed
+     - 360,973
+
+See ``lane_adders.rst`` for L1 to L4.
