@@ -16,7 +16,7 @@ The plan was reviewed before design work by reading the requirements and the pla
      - serious
      - An update reads word w at edge E and writes at E+2. A second op on w reads at E+1 and gets the old value, or at E+2 on the same edge as the write, which the macro leaves undefined. With one forwarding register the first weight is lost, and a drain of w returns a sum without it.
      - Forward the writes of both ops ahead, the younger winning, into drains too. A same-edge read and write of one word is never relied on. A drain holds exactly the updates whose read came before its own.
-     - Pipeline model check (``make model``); ``same_word``, ``drain_race``
+     - Pipeline model check (``make model``); ``hazard``, ``race``
    * - R2
      - serious
      - If steps run on after a walk's end, which is known 12 edges after issue, a descriptor of 64 synapses costs 64 + 1 + 12/k cycles, and at Q = 4 the rate falls to about 3,780 per kcycle.
@@ -26,12 +26,12 @@ The plan was reviewed before design work by reading the requirements and the pla
      - serious
      - If the slot number entered the generator's counter, the same spike in slot 0 one timestep and slot 5 the next would regenerate other targets and weights.
      - The counter is the lane number and the step number only. Source and projection enter through the stream key.
-     - ``queue_fill``
+     - ``hazard`` (one spike alone and behind 1, 3 and 5 queue-filling spikes)
    * - R4
      - serious
      - Walk position and bank interleave were both called the lane-local index. Descriptors with bases 0 and 4 both reach target 4 but would use different banks, so one neuron lives in two words and a drain misses one.
      - The walk state is the lane word (target >> 2), bank = word[1:0], row = word[9:2], as ``drain_addr`` counts. The first owned target is base + ((lane - base) mod 4).
-     - ``queue_fill`` (bases not a multiple of 4)
+     - ``geometry`` (bases 1 to 3 and other non-multiples of 4)
    * - R5
      - serious
      - The lanes clear their words for about 256 cycles after reset. With only ``spike_ready`` held low, a drain 10 cycles after reset returns old data and its zero write collides with the clear on port B.
@@ -51,7 +51,7 @@ The plan was reviewed before design work by reading the requirements and the pla
      - serious
      - A descriptor written as four words is half written for about 45 core cycles. A spike that fetches it sees a new base with an old count and walks past word 1,023 onto targets 0 to 3,071.
      - Words 0 to 2 are staged and word 3 writes all 128 bits to both macros in one cycle. Walks stop at target 4,095 whatever the descriptor says.
-     - ``rewrite``; the reference model clips base + count at 4,096
+     - ``race`` (rewrites in mid-traffic), ``geometry`` (ranges past target 4,095)
    * - R9
      - serious
      - Metal1 and Metal5 are both horizontal. A lane grid of Metal1 rails and Metal5 straps reaches only the rails under a strap, so most rails float.
