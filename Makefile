@@ -42,6 +42,26 @@ build/%/4_pdn.odb: build/%/3_scan.odb flow/pdn_%.tcl
 build/%/5_place.odb: build/%/4_pdn.odb flow/place.tcl flow/scan_stitch.tcl
 	LEVEL=$* $(OPENROAD) -log $(@D)/5_place.log flow/place.tcl
 
+build/pcg_lane/2_floorplan.odb build/nufenen_pcg/2_floorplan.odb: flow/rules/manufacturing.tcl
+
+# The placement check reads the scan database, so no stage database is removed.
+.PRECIOUS: build/%/2_floorplan.odb build/%/3_scan.odb build/%/4_pdn.odb
+
+flow/rules/manufacturing.tcl: scripts/make_rules.py
+	python3 scripts/make_rules.py --output $@
+
+# LANE VIEWS
+# The top sees the placed lane through its abstract and one timing view a corner.
+build/pcg_lane/pcg_lane.lef: build/pcg_lane/5_place.odb flow/abstract.tcl
+	$(OPENROAD) -log $(@D)/abstract.log flow/abstract.tcl
+
+build/pcg_lane/pcg_lane_%.lib: build/pcg_lane/5_place.odb flow/timing_model.tcl constraints/pcg_lane_func.sdc \
+    constraints/pcg_lane.sdc
+	CORNER=$* $(OPENROAD) -log $(@D)/timing_model_$*.log flow/timing_model.tcl
+
+build/nufenen_pcg/2_floorplan.odb build/nufenen_pcg/5_place.odb: build/pcg_lane/pcg_lane.lef \
+    build/pcg_lane/pcg_lane_slow.lib build/pcg_lane/pcg_lane_typ.lib build/pcg_lane/pcg_lane_fast.lib
+
 clean:
 	rm -rf build/pcg_lane build/nufenen_pcg
 
@@ -49,3 +69,38 @@ clean:
 .PHONY: model
 model:
 	$(MAKE) -f model/Makefile model
+
+# CONTINUOUS INTEGRATION
+CI_STEPS := ci-lane-function ci-top-function ci-lane-place ci-lane-early ci-lane-check ci-top-early
+SIGNOFF := signoff run -j 4
+
+define ci_step
+	@mkdir -p build/ci
+	@if $(2) > build/ci/$(1).log 2>&1; then touch build/ci/$(1).pass; echo "PASS $(1)"; \
+	else touch build/ci/$(1).fail; echo "FAIL $(1)"; tail -n 40 build/ci/$(1).log; fi
+endef
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@rm -rf build/ci
+	@$(MAKE) --no-print-directory -k $(CI_STEPS); \
+	passed=$$(ls build/ci/*.pass 2>/dev/null | wc -l); failed=$$(ls build/ci/*.fail 2>/dev/null | wc -l); \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-lane-function:
+	$(call ci_step,$@,$(SIGNOFF) signoff/pcg_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane_function)
+
+ci-top-function:
+	$(call ci_step,$@,$(SIGNOFF) signoff/nufenen_pcg.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function)
+
+ci-lane-place:
+	$(call ci_step,$@,$(MAKE) --no-print-directory build/pcg_lane/5_place.odb)
+
+ci-lane-early: ci-lane-place
+	$(call ci_step,$@,$(SIGNOFF) signoff/pcg_lane.toml --early build/pcg_lane/5_place.odb --out build/signoff/ci_lane_early)
+
+ci-lane-check: ci-lane-place
+	$(call ci_step,$@,LEVEL=pcg_lane $(OPENROAD) scripts/check_placed.tcl)
+
+ci-top-early:
+	$(call ci_step,$@,$(MAKE) --no-print-directory build/nufenen_pcg/1_synth.v && $(SIGNOFF) signoff/nufenen_pcg.toml --early build/nufenen_pcg/1_synth.v --out build/signoff/ci_top_early)

@@ -16,7 +16,7 @@ proc kit_liberty {corner} {
 
 # Both corners are loaded wherever timing is reported, so placement and
 # repair see the slow setup and the fast hold of the specification.
-proc read_kit {{extra_lefs {}} {extra_libs {}}} {
+proc read_kit {{extra_lefs {}} {extra_libs {}} {corners {slow fast}}} {
     global kit tech_lef stdcell_lef sram_names
     read_lef $tech_lef
     read_lef $stdcell_lef
@@ -26,18 +26,212 @@ proc read_kit {{extra_lefs {}} {extra_libs {}}} {
     foreach lef $extra_lefs {
         read_lef $lef
     }
-    define_corners slow fast
-    foreach file [kit_liberty slow_1p08V_125C] {
-        read_liberty -corner slow $file
-    }
-    foreach file [kit_liberty fast_1p32V_m40C] {
-        read_liberty -corner fast $file
+    define_corners {*}$corners
+    set conditions {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+    foreach corner $corners {
+        foreach file [kit_liberty [dict get $conditions $corner]] {
+            read_liberty -corner $corner $file
+        }
     }
     foreach {corner file} $extra_libs {
-        read_liberty -corner $corner $file
+        if {$corner in $corners} {
+            read_liberty -corner $corner $file
+        }
+    }
+}
+
+# The top sees each lane through the lane's abstract and timing views.
+proc read_level_kit {level {corners {slow fast}}} {
+    if {$level eq "nufenen_pcg"} {
+        read_kit build/pcg_lane/pcg_lane.lef \
+            [list slow build/pcg_lane/pcg_lane_slow.lib typ build/pcg_lane/pcg_lane_typ.lib \
+                fast build/pcg_lane/pcg_lane_fast.lib] $corners
+    } else {
+        read_kit {} {} $corners
     }
 }
 
 proc set_kit_rc {} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# MANUFACTURING RULES
+source flow/rules/manufacturing.tcl
+
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc reserved_track {x} {
+    global rules_reserved_pitch rules_reserved_offset
+    return [expr {([dbu $x] - [dbu $rules_reserved_offset]) % [dbu $rules_reserved_pitch] == 0}]
+}
+
+# The vertical layers have a pitch of 0.48 and the horizontal ones 0.42, so
+# every layer below TopMetal1 gets both, from the origin, to meet the cells' grid.
+proc make_kit_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1
+}
+
+# Each reserved track is blocked over its whole length, except where a macro
+# owns the layer.
+proc reserve_spike_tracks {} {
+    global rules_reserved_layer rules_reserved_pitch rules_reserved_offset rules_reserved_width
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $rules_reserved_layer]
+    set die [$block getDieArea]
+    set half [dbu [expr {$rules_reserved_width / 2.0}]]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    set count 0
+    set pitch [dbu $rules_reserved_pitch]
+    for {set center [dbu $rules_reserved_offset]} {$center + $half <= [$die xMax]} {incr center $pitch} {
+        if {$center - $half < [$die xMin]} {
+            continue
+        }
+        set spans {}
+        foreach box $macros {
+            if {[$box xMin] < $center + $half && [$box xMax] > $center - $half} {
+                lappend spans [list [$box yMin] [$box yMax]]
+            }
+        }
+        set y [$die yMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span low high
+            if {$low > $y} {
+                odb::dbObstruction_create $block $layer [expr {$center - $half}] $y [expr {$center + $half}] $low
+                incr count
+            }
+            set y [expr {max($y, $high)}]
+        }
+        if {$y < [$die yMax]} {
+            odb::dbObstruction_create $block $layer [expr {$center - $half}] $y [expr {$center + $half}] [$die yMax]
+            incr count
+        }
+    }
+    puts "reserve_spike_tracks: $count obstructions on $rules_reserved_layer"
+}
+
+proc lift_spike_tracks {} {
+    global rules_reserved_layer rules_reserved_width
+    set width [dbu $rules_reserved_width]
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq $rules_reserved_layer && [$box getDX] == $width} {
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
+}
+
+# Pins go on vertical tracks between x_from and x_to, spread evenly and
+# never on a reserved track of their layer.
+proc place_edge_pins {names edge x_from x_to {layer Metal4}} {
+    global rules_reserved_layer
+    set die [[ord::get_db_block] getDieArea]
+    set tracks {}
+    for {set track [expr {int(ceil($x_from / 0.48))}]} {$track * 0.48 <= $x_to} {incr track} {
+        set x [expr {$track * 0.48}]
+        if {$layer ne $rules_reserved_layer || ![reserved_track $x]} {
+            lappend tracks $x
+        }
+    }
+    set count [llength $names]
+    if {$count > [llength $tracks]} {
+        error "place_edge_pins: $count pins for [llength $tracks] tracks of $layer on the $edge edge"
+    }
+    set step [expr {[llength $tracks] / double($count)}]
+    set y [expr {$edge eq "north" ? [microns [$die yMax]] - 0.4 : [microns [$die yMin]] + 0.4}]
+    set index 0
+    foreach name $names {
+        set x [lindex $tracks [expr {int($index * $step + $step / 2)}]]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.20 0.80}
+        incr index
+    }
+}
+
+proc apply_padding {} {
+    global rules_padded_masters rules_padding_sites
+    set masters {}
+    foreach name $rules_padded_masters {
+        if {[[ord::get_db] findMaster $name] ne "NULL"} {
+            lappend masters $name
+        }
+    }
+    set_placement_padding -masters $masters -left $rules_padding_sites -right $rules_padding_sites
+}
+
+proc insts_of_master {name} {
+    set insts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $name} {
+            lappend insts $inst
+        }
+    }
+    return [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
+}
+
+proc snap {value grid} {
+    return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+# Rows are counted free where no macro or hard placement blockage touches
+# them, so that utilization is taken over the sites that cells can use.
+proc placeable_area {} {
+    set block [ord::get_db_block]
+    set blocked {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend blocked [$inst getBBox]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            lappend blocked [$blockage getBBox]
+        }
+    }
+    set area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set spans {}
+        foreach other $blocked {
+            if {[$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]
+                && [$other xMin] < [$box xMax] && [$other xMax] > [$box xMin]} {
+                lappend spans [list [expr {max([$other xMin], [$box xMin])}] [expr {min([$other xMax], [$box xMax])}]]
+            }
+        }
+        set free [expr {[$box xMax] - [$box xMin]}]
+        set reach [$box xMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span low high
+            set low [expr {max($low, $reach)}]
+            if {$high > $low} {
+                set free [expr {$free - ($high - $low)}]
+                set reach $high
+            }
+        }
+        set area [expr {$area + [microns $free] * [microns [expr {[$box yMax] - [$box yMin]}]]}]
+    }
+    return $area
+}
+
+proc cell_area {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+    }
+    return $area
 }

@@ -1,0 +1,110 @@
+source flow/lib.tcl
+read_level_kit nufenen_pcg
+read_verilog build/nufenen_pcg/1_synth.v
+link_design nufenen_pcg
+
+# OUTLINE
+# Lane origins sit on multiples of the supply strap pitch, which is itself a
+# multiple of four Metal4 pitches, so the lanes' straps and reserved tracks
+# continue the top's.
+set lanes [insts_of_master pcg_lane]
+set lane_master [[lindex $lanes 0] getMaster]
+set lane_width [microns [$lane_master getWidth]]
+set lane_height [microns [$lane_master getHeight]]
+set strap_pitch 46.08
+set channel 40.32
+set lane_pitch [expr {$lane_width + $channel}]
+if {[dbu $lane_pitch] % [dbu $strap_pitch] != 0} {
+    error "floorplan: a lane pitch of $lane_pitch um is off the strap pitch of $strap_pitch um"
+}
+# The lanes stand 1.26 um above the south strip's top rail, so that the rail
+# keeps its via stacks and stays out of the lanes' obstructions.
+set lane_x $strap_pitch
+set lane_y [expr {21 * $rules_row_height + 1.26}]
+set keepout 529.92
+set die_width [expr {6 * $keepout}]
+set die_height [expr {$lane_y + $lane_height + $keepout}]
+set core_x 0.96
+set core_y $rules_row_height
+initialize_floorplan -site $rules_site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y [expr {$die_width - $core_x}] [expr {$die_height - $core_y}]]
+make_kit_tracks
+set core [[ord::get_db_block] getCoreArea]
+set core_top [microns [$core yMax]]
+set band_floor [expr {$lane_y + $lane_height}]
+set keepout_west [expr {$die_width - $keepout}]
+set keepout_south [expr {$die_height - $keepout}]
+
+# LANES
+set index 0
+foreach inst $lanes {
+    set x [expr {$lane_x + $index * $lane_pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x $lane_y] -orientation R0 -exact
+    if {$index > 0} {
+        create_blockage -region [list [expr {$x - $channel}] $lane_y $x $band_floor]
+    }
+    incr index
+}
+
+# TABLES
+# The population table comes first from the west, where spikes enter, and the
+# two descriptor halves follow. All stand against the north edge with their
+# pins facing the band's logic below.
+set tables [concat [insts_of_master RM_IHPSG13_1P_256x32_c2_bm_bist] [insts_of_master RM_IHPSG13_1P_256x64_c2_bm_bist]]
+set table_gap 4.80
+set x $core_x
+foreach inst $tables {
+    set master [$inst getMaster]
+    set width [microns [$master getWidth]]
+    set height [microns [$master getHeight]]
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $height}]] -orientation R0 -exact
+    create_blockage -region [list $x [expr {$core_top - [snap $height $rules_row_height]}] \
+        [expr {$x + $width + $table_gap}] $core_top]
+    set x [expr {$x + $width + $table_gap}]
+}
+
+# ROWS
+# Rows stop short of every macro, and a row piece narrower than a strap pitch
+# plus a strap width is dropped, since it might meet no strap of one of the
+# nets. That clears the channels, the margins beside the lanes and the gaps
+# between the tables.
+cut_rows -halo_width_x 0.96 -halo_width_y 0 -row_min_width [expr {$strap_pitch + 2.2}]
+
+# KEEP-OUT
+# The north-east square is the chip's, so it takes no cell and no wire of
+# any layer.
+create_blockage -region [list $keepout_west $keepout_south $die_width $die_height]
+set block [ord::get_db_block]
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        odb::dbObstruction_create $block $layer [dbu $keepout_west] [dbu $keepout_south] \
+            [dbu $die_width] [dbu $die_height]
+    }
+}
+
+# RESERVED TRACKS
+reserve_spike_tracks
+
+# PINS
+# Spikes, registers, clocks and resets enter the band from the west below the
+# population table. The drain leaves at the south end of the east edge, and
+# scan and self-test use the south edge. The clocks come in on Metal5 for the
+# clock layer rule.
+set table_floor [expr {$core_top - [microns [[[lindex $tables 0] getMaster] getHeight]]}]
+set west_low [expr {$band_floor + 10.0}]
+set west_high [expr {$table_floor - 10.0}]
+set middle [expr {($west_low + $west_high) / 2}]
+place_pin -pin_name core_clk -layer Metal5 -location [list 0.5 [expr {$middle - 4.2}]] -pin_size {1.0 0.2}
+place_pin -pin_name mgmt_clk -layer Metal5 -location [list 0.5 [expr {$middle + 4.2}]] -pin_size {1.0 0.2}
+set_io_pin_constraint -pin_names [get_ports {spike_* reg_* core_rst_n mgmt_rst_n}] -region left:$west_low-$west_high
+set_io_pin_constraint -pin_names [get_ports drain_*] -region right:4-200
+set_io_pin_constraint -pin_names [get_ports {scan_* bist_*}] -region bottom:*
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+# REPORT
+puts [format "floorplan: die %.2f x %.2f um, keep-out %.2f um, lanes %.2f um apart from x %.2f y %.2f" \
+    $die_width $die_height $keepout $lane_pitch $lane_x $lane_y]
+puts [format "floorplan: placeable %.0f um2, cells %.0f um2" [placeable_area] [cell_area]]
+
+write_db build/nufenen_pcg/2_floorplan.odb
