@@ -93,7 +93,18 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
 # RESETS
 # Both resets assert asynchronously and are released through synchronizers,
 # so a pin only has to reach its flops within one core_clk period and has no
-# removal check. In shift mode the same bound covers the direct path to every
-# flop.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
+# removal check.
+if {$sdc_mode ne "shift"} {
+    set_max_delay 7.5 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]
+    set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
+}
+
+# While shifting, the pins drive every reset directly, the lanes' too, and
+# the tester moves them only between shift clocks, so they are timed as
+# inputs of their own clock.
+if {$sdc_mode eq "shift"} {
+    set_input_delay {*}$core_outside -max 3.75 [get_ports core_rst_n]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
+    set_input_delay {*}$mgmt_outside -max 3.75 [get_ports mgmt_rst_n]
+    set_input_delay {*}$mgmt_outside -min 0.0 [get_ports mgmt_rst_n]
+}

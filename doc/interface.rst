@@ -467,7 +467,7 @@ Self-test
 
 A rising edge on ``bist_start`` (sampled low, then high) while no test runs starts the self-test. The block closes ``spike_ready``, ``drain_ready`` and register access to the tables, waits until every update in flight has been written, holds every memory enable low for one cycle, and puts all 19 macros into their test mode. It runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) over every row of every macro: first through port A of the lane banks and the single port of the three tables, then through port B of the lane banks. It then leaves test mode in the same order, clears the accumulators again, and raises ``bist_done`` with ``bist_fail`` high if any read differed. The test takes about 5,200 cycles.
 
-The test overwrites both tables, so ``CTRL.ENABLE`` is 0 after it and software must reload them. Drains requested during the test wait, since ``drain_ready`` is low.
+The test overwrites both tables. March C- ends on zeros, so after a passing test every ``POP`` and ``DESC`` word reads 0 and every accumulator word drains 0. ``CTRL.ENABLE`` is 0 after the test and software must reload the tables. Drains requested during the test wait, since ``drain_ready`` is low.
 
 Open orders
 -----------

@@ -36,6 +36,12 @@ estimate_parasitics -placement
 repair_design
 puts "place: repair took [expr {[clock seconds] - $start}] s"
 
+# TIMING REPAIR
+# Sizing and buffering on the placed wires. The margin keeps a little slack
+# for the tree and the routed parasitics.
+repair_timing -setup -setup_margin 0.05
+puts "place: timing repair took [expr {[clock seconds] - $start}] s"
+
 # DETAILED PLACEMENT
 # Repair puts buffers of the nets that cross a lane on top of the lane, and
 # the nearest free row can then lie 700 um away.
