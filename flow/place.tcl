@@ -40,6 +40,25 @@ puts "place: repair took [expr {[clock seconds] - $start}] s"
 # Sizing and buffering on the placed wires. The margin keeps a little slack
 # for the tree and the routed parasitics.
 repair_timing -setup -setup_margin 0.05
+
+# The repair strings dozens of rebuffer cells in series on some nets and
+# then leaves its worst path there. Every rebuffer that drives only another
+# one is taken out, and a second pass sizes without buffering. The list is
+# never empty here, since remove_buffers with no name strips every buffer.
+set chained {}
+foreach inst [get_cells rebuffer*] {
+    set driven [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+    set loads [get_pins -of_objects $driven -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match rebuffer* [get_name [get_cells -of_objects $loads]]]} {
+        lappend chained [get_name $inst]
+    }
+}
+puts "place: [llength $chained] chained rebuffers removed"
+if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.05 -skip_buffering
+}
 puts "place: timing repair took [expr {[clock seconds] - $start}] s"
 
 # DETAILED PLACEMENT
