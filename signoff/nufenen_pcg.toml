@@ -75,7 +75,14 @@ output_ns = [0.0, 3.75]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Clocks and resets carry no budget, only the driver.
+# While shifting, the resets are inputs of their clocks like the scan pins.
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 3.75]
+driver = "sg13g2_buf_4"
+
+# Clocks and resets carry no budget in the functional modes, only the driver.
 [[timing.port]]
 name = "*_clk"
 driver = "sg13g2_buf_4"
