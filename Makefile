@@ -4,6 +4,7 @@
 THREADS ?= 4
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS := yosys -q
+PYTHON_EXE ?= python3
 export TMPDIR := /tmp
 
 RTL_PKG := rtl/pcg_pkg.sv
@@ -104,3 +105,11 @@ ci-lane-check: ci-lane-place
 
 ci-top-early:
 	$(call ci_step,$@,$(MAKE) --no-print-directory build/nufenen_pcg/1_synth.v && $(SIGNOFF) signoff/nufenen_pcg.toml --early build/nufenen_pcg/1_synth.v --out build/signoff/ci_top_early)
+
+# PICTURES
+build/%/5_place.png: build/%/5_place.odb scripts/layout_picture.py flow/write_def.tcl
+	LEVEL=$* $(OPENROAD) -log $(@D)/write_def.log flow/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(@D)/5_place.def $@ $(if $(filter nufenen_pcg,$*),build/pcg_lane/pcg_lane.lef)
+
+.PHONY: pictures
+pictures: build/pcg_lane/5_place.png build/nufenen_pcg/5_place.png
