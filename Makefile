@@ -21,43 +21,77 @@ top: build/nufenen_pcg/5_place.odb
 synth: build/pcg_lane/1_synth.v build/nufenen_pcg/1_synth.v
 place: lane top
 
-# SYNTHESIS
-build/pcg_lane/1_synth.v: $(RTL_PKG) $(RTL_COMMON) $(RTL_LANE) flow/synth.tcl
-	mkdir -p $(@D)
-	LEVEL=pcg_lane $(YOSYS) -l $(@D)/1_synth.log -c flow/synth.tcl
+# CONTENT STAMPS
+# A stage is redone when the content of its sources changes, not their
+# dates, so a fresh checkout over a kept build folder redoes nothing that is
+# unchanged. Each stamp holds the hashes of its sources and is rewritten only
+# when they differ.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
 
-build/nufenen_pcg/1_synth.v: $(RTL_PKG) $(RTL_COMMON) $(RTL_TOP) $(RTL_LANE) flow/synth.tcl
+.PHONY: FORCE
+FORCE:
+
+STAMPS := build/stamps
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+
+$(STAMPS)/synth_pcg_lane: $(RTL_PKG) $(RTL_COMMON) $(RTL_LANE) flow/synth.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/synth_nufenen_pcg: $(RTL_PKG) $(RTL_COMMON) $(RTL_TOP) $(RTL_LANE) flow/synth.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/floorplan_%: flow/lib.tcl flow/floorplan_%.tcl flow/rules/manufacturing.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
+
+$(STAMPS)/scan_%: flow/lib.tcl flow/scan_replace.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/pdn_%: flow/lib.tcl flow/pdn_%.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/place_%: flow/lib.tcl flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
+
+$(STAMPS)/views: flow/lib.tcl flow/abstract.tcl flow/timing_model.tcl constraints/pcg_lane_func.sdc constraints/pcg_lane.sdc FORCE
+	$(stamp)
+
+# SYNTHESIS
+build/%/1_synth.v: $(STAMPS)/synth_%
 	mkdir -p $(@D)
-	LEVEL=nufenen_pcg $(YOSYS) -l $(@D)/1_synth.log -c flow/synth.tcl
+	LEVEL=$* $(YOSYS) -l $(@D)/1_synth.log -c flow/synth.tcl
 
 # PHYSICAL STAGES
-build/%/2_floorplan.odb: build/%/1_synth.v flow/lib.tcl flow/floorplan_%.tcl
+build/%/2_floorplan.odb: build/%/1_synth.v $(STAMPS)/floorplan_%
 	LEVEL=$* $(OPENROAD) -log $(@D)/2_floorplan.log flow/floorplan_$*.tcl
 
-build/%/3_scan.odb: build/%/2_floorplan.odb flow/scan_replace.tcl
+build/%/3_scan.odb: build/%/2_floorplan.odb $(STAMPS)/scan_%
 	LEVEL=$* $(OPENROAD) -log $(@D)/3_scan.log flow/scan_replace.tcl
 
-build/%/4_pdn.odb: build/%/3_scan.odb flow/pdn_%.tcl
+build/%/4_pdn.odb: build/%/3_scan.odb $(STAMPS)/pdn_%
 	LEVEL=$* $(OPENROAD) -log $(@D)/4_pdn.log flow/pdn_$*.tcl
 
-build/%/5_place.odb: build/%/4_pdn.odb flow/place.tcl flow/scan_stitch.tcl
+build/%/5_place.odb: build/%/4_pdn.odb $(STAMPS)/place_%
 	LEVEL=$* $(OPENROAD) -log $(@D)/5_place.log flow/place.tcl
 
-build/pcg_lane/2_floorplan.odb build/nufenen_pcg/2_floorplan.odb: flow/rules/manufacturing.tcl
-
 # The placement check reads the scan database, so no stage database is removed.
-.PRECIOUS: build/%/2_floorplan.odb build/%/3_scan.odb build/%/4_pdn.odb
+.PRECIOUS: build/%/1_synth.v build/%/2_floorplan.odb build/%/3_scan.odb build/%/4_pdn.odb $(STAMPS)/%
 
+# The settings file is committed with its generator and made again only when
+# its content would change.
 flow/rules/manufacturing.tcl: scripts/make_rules.py
-	python3 scripts/make_rules.py --output $@
+	python3 scripts/make_rules.py --output $@.new
+	if cmp -s $@.new $@; then rm -f $@.new; touch $@; else mv $@.new $@; fi
 
 # LANE VIEWS
 # The top sees the placed lane through its abstract and one timing view a corner.
-build/pcg_lane/pcg_lane.lef: build/pcg_lane/5_place.odb flow/abstract.tcl
+build/pcg_lane/pcg_lane.lef: build/pcg_lane/5_place.odb $(STAMPS)/views
 	$(OPENROAD) -log $(@D)/abstract.log flow/abstract.tcl
 
-build/pcg_lane/pcg_lane_%.lib: build/pcg_lane/5_place.odb flow/timing_model.tcl constraints/pcg_lane_func.sdc \
-    constraints/pcg_lane.sdc
+build/pcg_lane/pcg_lane_%.lib: build/pcg_lane/5_place.odb $(STAMPS)/views
 	CORNER=$* $(OPENROAD) -log $(@D)/timing_model_$*.log flow/timing_model.tcl
 
 build/nufenen_pcg/2_floorplan.odb build/nufenen_pcg/5_place.odb: build/pcg_lane/pcg_lane.lef \

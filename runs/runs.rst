@@ -56,5 +56,27 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - not routed
      - not routed
      - 360,973
+   * - L5
+     - ``pcg_lane``
+     - placement
+     - L3 with timing repair at placement and chained rebuffers removed
+     - -0.22
+     - -6.9
+     - -0.15
+     - not routed
+     - not routed
+     - 317,232
+   * - T1
+     - ``nufenen_pcg``
+     - placement
+     - first top, lanes as abstracts of L3, timing repair at placement
+     - +0.46
+     - 0.0
+     - -0.72
+     - not routed
+     - not routed
+     - 96,893
 
-See ``lane_adders.rst`` for L1 to L4.
+Synthesis S2 (``synth -noabc``, Q = 6) gives the cell counts: lane 16,612 without buffers and ties (19,404 with its 2,791 tie cells), top 2,638 (3,823). Hold at placement is with ideal clocks and is not judged before the clock tree.
+
+See ``lane_adders.rst`` for L1 to L4 and ``lane_repair.rst`` for L5.
