@@ -269,31 +269,58 @@ Floorplan
 Lane outline
 ~~~~~~~~~~~~
 
-The lane's starting utilization is its synthesized standard-cell area, with scan flops in, over its placeable area, which is the core less the banks and their 10 um halos. The target is 47%. The sign-off utilization figure counts the banks too and reads higher.
+The lane's starting utilization is its synthesized standard-cell area, with scan flops in, over its placeable area, which is the lane's rows less the banks and the rows they cut. The target is 47%. The sign-off utilization figure counts the banks too and reads higher.
 
-The lane's width is fixed by the die's shape. With four lanes of width ``w`` side by side, three channels of 40 um and 10 um margins, the die is ``W = 4w + 140`` um wide and ``W / 1.6`` high. The band at the north is as tall as the keep-out, ``W / 6``, and the south strip takes 80 um plus 20 um of margins. The lane height is then
+The lane's width is set by the die's shape and the grid. Four lanes of width ``w`` stand side by side with three channels and margins of one strap pitch, the die is 1.6 times as wide as it is high, and the band at the north is as tall as the keep-out, one sixth of the die width. With a south strip of 80.64 um (21 rows and the rail offset) the lane height follows the width:
 
 .. code-block:: text
 
-   h = (4w + 140) (1/1.6 - 1/6) - 100 = 1.833 w - 35.8   (um)
+   W = 4 w + 3 c + 86.4
+   h = W (1/1.6 - 1/6) - 80.64 = 0.458 W - 80.64     (um)
 
-and the lane area ``A = w h`` fixes ``w``. With the planned 16,000 cells of about 20 um2 each, the placeable area at 47% is about 0.68 mm2, the banks take 0.385 mm2, and their halos about 0.03 mm2, so ``A`` is about 1.14 mm2 and the lane is about 800 um by 1,430 um. The bank column (four banks of 136.97 um and two interface strips) takes the southern 0.65 mm, and the queue and generator sit in the northern 0.75 mm, so the data flows south.
+The lane pitch ``w + c`` must be a whole number of TopMetal1 strap pitches (46.08 um, 24 reserved-track pitches of 1.92 um), so that straps and reserved tracks line up in every lane. The placeable area at 47% then fixes ``w``:
 
-The banks sit in back-to-back pairs. Their pins are on one long edge, so each pair faces a shared interface strip that holds both banks' accumulate datapath.
+- Synthesized cells of the lane at Q = 6: 264,216 um2 (19,404 cells). Scan flops add 14.515 um2 to each of the 2,277 flops, so the starting area is 297,275 um2.
+- Placeable area at 47%: 632,500 um2. The rows are the lane inset by two sites at each side and one row at each end, ``(w - 1.92)(h - 7.56)``, and the four banks with their sliver rows block 4 x 704.83 x 139.86 = 394,312 um2.
+- A pitch of 17 straps (783.36 um) gives ``w`` = 743.04 um and channels of 40.32 um, and 365 rows give ``h`` = 1,379.70 um.
+
+The synthesized netlist of the trial gives 47.8% in this outline (run L5). One row more lowers it by about 0.45 points. The outline is fixed at RTL freeze from the final netlist.
+
+Inside the lane the banks stand flush with the west and south edges in back-to-back pairs (MX, R0, MX, R0 from the south). Their pins are on one long edge, so each pair faces a shared interface strip of 12 rows (48.2 um) that holds both banks' accumulate datapath. A column 37 um wide east of the banks joins the strips to the logic. The queue, issuer and generator fill the northern 0.75 mm, so the data flows south.
 
 Die
 ~~~
 
-The die is 1.6:1 landscape, about 3.34 mm by 2.09 mm. The keep-out for the process monitor and its ESD clamp is a square of one sixth of the width, about 0.56 mm, at the north-east corner, blocked for placement and every routing layer. The band along the north edge, west of the keep-out, holds the three tables with their pins facing south, and the top's own logic. Spike, register port, clocks and resets enter on the west edge within the band. The four lanes stand below the band in R0. The channels between them are plain, 40 um wide and hold no cells. The drain pins sit on the east edge at its south end, below the keep-out, and scan and self-test pins on the south edge.
+.. list-table::
+   :header-rows: 1
 
-Each lane takes the descriptor and self-test buses, its clock and its reset in the western 0.2 mm of its north edge. Every lane can reach that window, including the one under the keep-out, whose western 0.26 mm lies outside it. The bus leaves the band's south edge and passes the keep-out's west side to reach the last lane.
+   * - Item
+     - Size
+   * - Die
+     - 3,179.52 x 1,990.26 um (1.598:1)
+   * - Keep-out
+     - 529.92 um square at the north-east corner
+   * - Band
+     - 529.92 um tall, west of the keep-out
+   * - Lanes
+     - 743.04 x 1,379.70 um, at x = 46.08 + 783.36 k and y = 80.64
+   * - Channels
+     - 40.32 um, no cells
+   * - South strip
+     - 80.64 um
 
-Tracks follow the technology LEF: Metal2 and Metal4 at 0.48 um in x, Metal1, Metal3 and Metal5 at 0.42 um in y. Lane origins lie on a common multiple of four Metal4 pitches (1.92 um) and the TopMetal1 strap pitch, so that reserved tracks and supply straps line up across the levels.
+The keep-out for the process monitor and its ESD clamp is blocked for placement and every routing layer. The band holds the three tables against the north edge with their pins facing south (population table, then the two descriptor halves) and the top's own logic. Spike, register port, clocks and resets enter on the west edge within the band. The drain pins sit on the east edge at its south end, below the keep-out, and scan and self-test pins on the south edge.
+
+Each lane takes the descriptor and self-test buses, its clock, its reset and its number in the western 0.2 mm of its north edge. Every lane can reach that window, including the one under the keep-out, whose window ends 53 um west of it. The bus leaves the band's south edge and passes the keep-out's west side to reach the last lane.
+
+Tracks follow the technology LEF: Metal2 and Metal4 at 0.48 um in x, Metal1, Metal3 and Metal5 at 0.42 um in y. Lane origins lie on multiples of the strap pitch, which is itself a multiple of four Metal4 pitches, so that reserved tracks and supply straps line up across the levels.
 
 Power grid
 ----------
 
 Metal1 and Metal5 are both horizontal, so rails reach the grid only through vertical TopMetal1 straps, by via stacks at each crossing. In a lane the grid is Metal1 rails, Metal5 straps across the banks' upright Metal4 supply pins, and vertical TopMetal1 straps, which are the lane's supply pins. Lane signals stay on Metal1 to Metal5. The top's TopMetal1 straps run over the whole die except the keep-out, at the same pitch, and coincide with the lanes' straps. They are the block's supply pins. TopMetal2 belongs to the chip.
+
+TopMetal1 straps are 2.2 um wide at a pitch of 46.08 um, centred at 20.16 + 23.04 k um, midway between reserved tracks, so their via stacks keep Metal4 off the reserved tracks. Metal5 stripes of 2 um at a 12 um pitch cross the banks' and tables' Metal4 supply pins.
 
 The static drop limit of 2.5% per rail is shared out between the levels, since their drops add: 1.5% inside a lane, and 1.0% from the block pins to the lane pins and the top's cells.
 
