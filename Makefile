@@ -108,6 +108,7 @@ model:
 # CONTINUOUS INTEGRATION
 CI_STEPS := ci-lane-function ci-top-function ci-lane-place ci-lane-early ci-lane-check ci-top-early
 SIGNOFF := signoff run -j 4
+FUNCTION_CHECKS := lock,design,bench,mutants
 
 define ci_step
 	@mkdir -p build/ci
@@ -123,10 +124,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-lane-function:
-	$(call ci_step,$@,$(SIGNOFF) signoff/pcg_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane_function)
+	$(call ci_step,$@,$(SIGNOFF) signoff/pcg_lane.toml --only $(FUNCTION_CHECKS) --out build/signoff/ci_lane_function)
 
 ci-top-function:
-	$(call ci_step,$@,$(SIGNOFF) signoff/nufenen_pcg.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function)
+	$(call ci_step,$@,$(SIGNOFF) signoff/nufenen_pcg.toml --only $(FUNCTION_CHECKS) --out build/signoff/ci_top_function)
 
 ci-lane-place:
 	$(call ci_step,$@,$(MAKE) --no-print-directory build/pcg_lane/5_place.odb)
