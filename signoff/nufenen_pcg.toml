@@ -91,6 +91,37 @@ driver = "sg13g2_buf_4"
 name = "*_rst_n"
 driver = "sg13g2_buf_4"
 
+# REGISTER PORT CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ack", "req_q"]
+reason = "the four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["hold_write", "hold_addr", "hold_wdata"]
+reason = "command words held still on mgmt_clk while the request is high; the core side takes them once its synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_rdata", "core_error"]
+reason = "result words held still on core_clk while the acknowledge is high; the management side takes them once its synchronized acknowledge rises"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_sync.stages"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously and released through a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["mgmt_rst_n"]
+to = ["u_reset.u_mgmt_sync.stages"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously and released through a two-flop synchronizer on mgmt_clk"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
