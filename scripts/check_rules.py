@@ -20,6 +20,8 @@ def read_settings(path):
 # another. A net that reaches any other pin is a leaf net, which the rule leaves
 # free.
 TREE_CELLS = re.compile(r"sg13g2_(buf|inv|lgcp|slgcp)_\d+$")
+# Antenna diodes hang on trunk nets after routing and take no clock.
+DIODES = re.compile(r"sg13g2_antenna")
 PIN_ACCESS = 1.0
 
 
@@ -39,7 +41,8 @@ def clock_trunks(block, clock_ports):
         if net is None or net.getName() in seen:
             continue
         seen.add(net.getName())
-        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        loads = [iterm for iterm in net.getITerms()
+                 if iterm.isInputSignal() and not DIODES.match(iterm.getInst().getMaster().getName())]
         if loads and all(TREE_CELLS.match(iterm.getInst().getMaster().getName()) for iterm in loads):
             trunks.append(net)
         for iterm in loads:

@@ -1568,6 +1568,8 @@ module nufenen_pcg_tb;
   endfunction
 
   task automatic test_hazard();
+    int skid_pops [19] = '{8'h01, 8'h10, 8'h20, 8'h40, 8'h80, 8'hFE, 8'hFD, 8'hFB, 8'hF7, 8'hEF, 8'hDF, 8'hBF,
+                           8'h7F, 8'hFF, 8'h00, 8'h81, 8'h42, 8'h24, 8'h18};
     logic [31:0] spike;
     logic [31:0] first_words [int];
     bring_up();
@@ -1603,6 +1605,23 @@ module nufenen_pcg_tb;
     set_descriptor(53, 0, 1200, 16'h0060, 300, 16'h0100, noise());
     set_descriptor(54, 7, 1100, 16'h0030, -300, 16'h0200, noise());
     set_population(6, 53, 2);
+
+    // populations 7 and 8 read words 5, 5, 5, 4 and 5, 4 at consecutive edges, words 5 and 4 sharing row 1
+    set_descriptor(28, 20, 4, 0, 1, 0, noise());
+    set_descriptor(29, 20, 4, 0, 2, 0, noise());
+    set_descriptor(30, 20, 4, 0, 4, 0, noise());
+    set_descriptor(31, 16, 4, 0, 8, 0, noise());
+    set_population(7, 28, 4);
+    set_descriptor(32, 20, 4, 0, 16, 0, noise());
+    set_descriptor(33, 16, 4, 0, 32, 0, noise());
+    set_population(8, 32, 2);
+
+    // populations for the skid register, every bit of the field both set and clear
+    foreach (skid_pops[i]) begin
+      set_descriptor(60 + 2 * i, 37 * i, 300, 16'h0100, 11 + i, 16'h0040, noise());
+      set_descriptor(61 + 2 * i, 4000 - 50 * i, 500, 16'h0200, -7 - i, 16'h0100, noise());
+      set_population(skid_pops[i], 60 + 2 * i, 2);
+    end
     load_tables();
     set_enable(1'b1);
     core_cycles(4);
@@ -1644,6 +1663,39 @@ module nufenen_pcg_tb;
       check_balance();
     end
 
+    // a drain of word 5 or 4 at every offset across the updates of populations 7 and 8
+    for (int offset = 1; offset <= 30; offset++) begin
+      trace_enable = 1'b1;
+      trace_target.delete();
+      trace_weight.delete();
+      drain_log.delete();
+      drain_log_enable = 1'b1;
+      push_drain_after_spike(offset % 4 < 2 ? 5 : 4, offset);
+      push_drain(4, 0);
+      push_drain(5, 0);
+      push_spike(spike_word(offset % 2 == 0 ? 7 : 8, offset), 0);
+      wait_quiet(2000);
+      for (int a = 3; a <= 7; a++) begin
+        push_drain(a, 0);
+      end
+      wait_drains(200);
+      drain_log_enable = 1'b0;
+      trace_enable = 1'b0;
+      if (drain_log[0].accept != last_accept_edge + offset) begin
+        fail($sformatf("bench: racing drain not accepted %0d edges after the spike", offset));
+      end
+      check_prefixes();
+      check_balance();
+    end
+
+    // back-to-back spikes, so that every population passes through the skid register
+    for (int round = 0; round < 2; round++) begin
+      foreach (skid_pops[i]) begin
+        push_spike(spike_word(skid_pops[(i * 7 + round) % $size(skid_pops)], int'(noise())), 0);
+      end
+    end
+    sweep_all();
+
     // the same spike alone and behind a filled queue
     spike = spike_word(5, 16'h5A5A);
     push_spike(spike, 0);
@@ -1682,6 +1734,64 @@ module nufenen_pcg_tb;
   endtask
 
   // GEOMETRY
+  localparam string SKIP_CASE_FILE = "tests/cases/skip_zero_keys.hex";
+
+  logic [55:0] skip_cases [256];                  // step, leading zeros, lane, stream key
+
+  function automatic int leading_zeros(input logic [31:0] value);
+    for (int b = 31; b >= 0; b--) begin
+      if (value[b]) begin
+        return 31 - b;
+      end
+    end
+    return 32;
+  endfunction
+
+  // Inverts the key mix, so a descriptor of this spike gets the wanted stream key.
+  function automatic logic [31:0] seed_for_key(input logic [31:0] key, input logic [7:0] population,
+                                               input logic [7:0] descriptor, input logic [15:0] neuron);
+    logic [31:0] source;
+    source = {population, descriptor, neuron};
+    return rotl(key ^ source, 21) - source;
+  endfunction
+
+  // Scales the skip so that the case's step lands near word 500 of its lane, then ends the range on that
+  // word or just before it.
+  function automatic void set_skip_case(input int descriptor, input logic [55:0] entry, input bit past_end,
+                                        input logic [7:0] population, input logic [15:0] neuron, input int mean);
+    int step;
+    int lane;
+    int skip_const;
+    int hit;
+    int next;
+    logic [31:0] key;
+    logic [31:0] u0;
+    logic [31:0] u1;
+    step = int'(entry[55:48]);
+    lane = int'(entry[39:32]);
+    key = entry[31:0];
+    arx(key, 32'(step), 32'(lane), u0, u1);
+    if (leading_zeros(u0) != int'(entry[47:40])) begin
+      fail($sformatf("bench: key %08h gives u0 %08h at step %0d in lane %0d, not %0d leading zeros", key, u0,
+                     step, lane, entry[47:40]));
+    end
+    skip_const = 500 * 65536 / int'(neglog(u0));
+    if (skip_const > 16'hFFFF) begin
+      skip_const = 16'hFFFF;
+    end
+    next = 0;
+    for (int s = 0; s <= step; s++) begin
+      arx(key, 32'(s), 32'(lane), u0, u1);
+      hit = next + int'(gap(u0, 16'(skip_const)));
+      next = hit + 1;
+    end
+    if (hit >= WORDS) begin
+      fail($sformatf("bench: case of key %08h hits word %0d", key, hit));
+    end
+    set_descriptor(descriptor, 0, 4 * hit + lane + (past_end ? 0 : 1), skip_const, mean, 0,
+                   seed_for_key(key, population, 8'(descriptor), neuron));
+  endfunction
+
   task automatic test_geometry();
     int geo_base [32] = '{0, 1, 2, 3, 1, 2, 3, 1, 2, 3, 5, 6, 7, 4093, 4094, 4095,
                           4095, 4092, 4000, 2047, 1023, 0, 100, 4095, 0, 1, 3, 2, 4090, 9, 4088, 11};
@@ -1692,8 +1802,13 @@ module nufenen_pcg_tb;
                           0, 0, 16'h0010, 16'h2000};
     int weight_mean [8] = '{32767, -32768, 0, -1, 100, -5000, 32767, -32768};
     int weight_spread [8] = '{65535, 65535, 65535, 1, 128, 3000, 0, 0};
+    int range_base [20] = '{4088, 4088, 4088, 4088, 4088, 4088, 4093, 4094, 4095, 4095, 4095, 4092, 1, 3, 4000,
+                            3000, 4080, 4064, 4090, 2};
+    int range_count [20] = '{9, 10, 11, 12, 13, 16, 4, 6, 2, 3, 5, 7, 4096, 4097, 99, 1100, 20, 36, 4010, 4096};
+    int range_skip [20] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 16'h0100, 16'h0040, 0, 0, 16'h0080};
     int g;
     int w;
+    int cases;
     bring_up();
     for (int d = 0; d < DESCRIPTORS; d++) begin
       if (d < 64 || d >= 250) begin
@@ -1703,23 +1818,50 @@ module nufenen_pcg_tb;
         add_spare_bits(d);
       end
     end
+    for (int i = 0; i < 20; i++) begin
+      set_descriptor(230 + i, range_base[i], range_count[i], range_skip[i], 100 + 13 * i, 0, noise());
+    end
     for (int p = 0; p < 16; p++) begin
       set_population(p, 4 * p, 4);
     end
     set_population(16, 5, 0);
     set_population(17, 250, 10);
     set_population(18, 63, 1);
-    for (int p = 0; p < 19; p++) begin
+    set_population(19, 230, 20);
+    for (int p = 0; p < 20; p++) begin
       cfg_pop[p][31:17] = 15'(noise());
     end
     load_tables();
     set_enable(1'b1);
     core_cycles(4);
     for (int round = 0; round < 2; round++) begin
-      for (int p = 0; p < 19; p++) begin
+      for (int p = 0; p < 20; p++) begin
         push_spike(spike_word(p, round == 0 ? 0 : 16'hFFFF), pick(4));
         push_spike(spike_word(p, int'(noise())), pick(4));
       end
+      sweep_all();
+    end
+
+    // first gaps of every leading-zero count, hit on the last word of the range and then just past it
+    for (int i = 0; i < $size(skip_cases); i++) begin
+      skip_cases[i] = '1;
+    end
+    $readmemh(SKIP_CASE_FILE, skip_cases);
+    cases = 0;
+    while (cases < 160 && skip_cases[cases] !== '1) begin
+      cases++;
+    end
+    if (cases < 100) begin
+      fail($sformatf("bench: %0d cases read from %s", cases, SKIP_CASE_FILE));
+    end
+    set_population(20, 64, cases);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < cases; i++) begin
+        set_skip_case(64 + i, skip_cases[i], round == 1, 20, 16'h5A5A, 1 + 3 * i);
+        write_descriptor(64 + i, cfg_desc[64 + i]);
+      end
+      reg_write_word(12'd20, cfg_pop[20]);
+      push_spike(spike_word(20, 16'h5A5A), 0);
       sweep_all();
     end
     reg_check(ADDR_SPIKES);
@@ -1882,23 +2024,59 @@ module nufenen_pcg_tb;
     drain_closed = 1'b0;
     ctrl_enable = 1'b0;
     ctrl_known = 1'b1;
+
+    // March C- ends on zeros
     for (int p = 0; p < POPULATIONS; p++) begin
-      pop_known[p] = 1'b0;
+      pop_table[p] = '0;
+      pop_known[p] = 1'b1;
     end
     for (int d = 0; d < DESCRIPTORS; d++) begin
-      desc_known[d] = 1'b0;
+      desc_table[d] = '{32'd0, 32'd0, 32'd0, 32'd0};
+      desc_known[d] = 1'b1;
+    end
+  endtask
+
+  // Every port of every macro runs ten operations a row, and the tables and port B take turns.
+  task automatic check_bist_length(input longint start_edge, input longint done_edge, input bit from_idle);
+    if (done_edge - start_edge < 2 * 10 * 256) begin
+      fail($sformatf("self-test took %0d cycles, too few for March C- over port A and then port B",
+                     done_edge - start_edge));
+    end
+    if (from_idle && done_edge - start_edge > 6500) begin
+      fail($sformatf("self-test took %0d cycles, about 5,200 expected", done_edge - start_edge));
+    end
+  endtask
+
+  // Words 0 to 2 are staged once, so each descriptor costs one write.
+  task automatic fill_tables();
+    for (int p = 0; p < POPULATIONS; p++) begin
+      reg_write_word(12'(p), noise() | 32'h8000_0001);
+    end
+    for (int k = 0; k < 3; k++) begin
+      reg_write_word(12'h400 + 12'(k), noise() | 32'h0001_8000);
+    end
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      reg_write_word(12'h400 + 12'(4 * d + 3), noise() | 32'h0100_0000);
     end
   endtask
 
   task automatic test_bist();
     longint start_edge;
     longint done_edge;
+    longint accept_edge;
+    int returned_before;
+    int refused;
+    int word;
+    bit error;
+    bit aborted;
+    logic [31:0] rdata;
     bring_up();
     set_descriptor(0, 0, 1024, 16'h0100, 400, 16'h0300, noise());
     set_descriptor(1, 5, 700, 16'h0080, -90, 16'h0100, noise());
     set_descriptor(2, 2000, 400, 0, 12, 16'h0020, noise());
     set_population(0, 0, 2);
     set_population(1, 2, 1);
+    fill_tables();
     load_tables();
     set_enable(1'b1);
     core_cycles(4);
@@ -1930,13 +2108,18 @@ module nufenen_pcg_tb;
     bist_state = BIST_MAYBE;
     wait_bist_done(30000, done_edge);
     $display("self-test in traffic: started at edge %0d, done at edge %0d", start_edge, done_edge);
+    check_bist_length(start_edge, done_edge, 1'b0);
     finish_bist();
     staging_known = '{1'b0, 1'b0, 1'b0};
 
-    // ports stay closed until the tables are loaded again
+    // tables and accumulators read zero, and the ports stay closed until the tables are loaded again
     reg_check(ADDR_STATUS);
     reg_check(ADDR_CTRL);
-    core_cycles(100);
+    read_back_tables(POPULATIONS, 0);
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      reg_check(12'h400 + 12'(4 * d + d % 4));
+      reg_check(12'h400 + 12'(4 * d + (d + 2) % 4));
+    end
     spikes_held = 1'b1;
     sweep_all();
     spikes_held = 1'b0;
@@ -1949,21 +2132,31 @@ module nufenen_pcg_tb;
     sweep_all();
     reg_check(ADDR_SPIKES);
 
-    // self-test from idle with a second rising edge that must be ignored
+    // self-test from idle, with accesses refused until bist_done and a second rising edge that is ignored
     start_bist(start_edge);
-    core_cycles(2500);
-    bist_state = BIST_RUNNING;
-    bist_start = 1'b0;
-    core_cycles(2);
-    bist_start = 1'b1;
-    reg_check(ADDR_STATUS);
-    bist_state = BIST_MAYBE;
-    wait_bist_done(30000, done_edge);
-    $display("self-test from idle: %0d cycles", done_edge - start_edge);
-    if (done_edge - start_edge > 6500) begin
-      fail($sformatf("self-test took %0d cycles, about 5,200 expected", done_edge - start_edge));
-    end
-    finish_bist();
+    core_cycles(2 * CLOSE_EDGES);
+    refused = 0;
+    fork
+      begin
+        wait_bist_done(30000, done_edge);
+        finish_bist();
+      end
+      while (!bist_done) begin
+        if (refused == 60) begin
+          bist_start = 1'b0;
+          core_cycles(2);
+          bist_start = 1'b1;
+        end
+        reg_raw(1'b0, refused % 2 == 0 ? 12'(pick(POPULATIONS)) : 12'h400 + 12'(pick(4 * DESCRIPTORS)), 32'd0,
+                error, rdata, aborted);
+        if (!error && !probe_done[1]) begin
+          fail("table read executed during the self-test");
+        end
+        refused++;
+      end
+    join
+    $display("self-test from idle: %0d cycles, %0d table reads refused", done_edge - start_edge, refused);
+    check_bist_length(start_edge, done_edge, 1'b1);
     for (int i = 0; i < 200; i++) begin
       @(negedge core_clk);
       if (!bist_done) begin
@@ -1972,10 +2165,44 @@ module nufenen_pcg_tb;
     end
     bist_start = 1'b0;
     reg_check(ADDR_STATUS);
+    reg_check(12'd0);
+    reg_check(12'd1);
+    for (int k = 0; k < 12; k++) begin
+      reg_check(12'h400 + 12'(k));
+    end
     load_tables();
     set_enable(1'b1);
     for (int i = 0; i < 4; i++) begin
       push_spike(spike_word(i % 2, int'(noise())), pick(10));
+    end
+    sweep_all();
+
+    // self-tests started a few edges after a drain was accepted, before the drain reads its bank
+    for (int offset = 0; offset < DRAIN_READ; offset += 4) begin
+      push_spike(spike_word(0, int'(noise())), 0);
+      wait_quiet(20000);
+      word = pick(256);
+      for (int i = 0; i < 256 && acc[4 * word] == drained[4 * word]; i++) begin
+        word = (word + 1) % 256;
+      end
+      returned_before = drains_returned;
+      push_drain(word, 0);
+      while (drain_pending.size() == 0) begin
+        @(negedge core_clk);
+      end
+      accept_edge = drain_pending[0].accept;
+      core_cycles(offset);
+      start_bist(start_edge);
+      core_cycles(CLOSE_EDGES + DRAIN_RETURN + 8);
+      if (drains_returned != returned_before + 1) begin
+        fail($sformatf("drain accepted %0d edges before bist_start rose did not return", start_edge - accept_edge));
+      end
+      wait_bist_done(30000, done_edge);
+      check_bist_length(start_edge, done_edge, 1'b1);
+      finish_bist();
+      bist_start = 1'b0;
+      load_tables();
+      set_enable(1'b1);
     end
     sweep_all();
   endtask
@@ -1998,6 +2225,7 @@ module nufenen_pcg_tb;
   endtask
 
   task automatic test_core_reset();
+    int spikes_before;
     bit error;
     bit aborted;
     logic [31:0] rdata;
@@ -2006,8 +2234,11 @@ module nufenen_pcg_tb;
     set_descriptor(0, 0, 2048, 16'h0080, 250, 16'h0400, noise());
     set_descriptor(1, 3, 1500, 16'h0040, -120, 16'h0100, noise());
     set_descriptor(2, 1000, 100, 0, 9, 0, noise());
+    set_descriptor(4, 0, 32, 0, 1000, 16'h0100, noise());
+    set_descriptor(5, 1, 31, 0, -77, 16'h0400, noise());
     set_population(0, 0, 2);
     set_population(1, 2, 1);
+    set_population(12, 4, 2);
     for (int p = 9; p <= 11; p++) begin
       set_population(p, 2, 1);
       cfg_pop[p][31:17] = 15'(noise());
@@ -2091,6 +2322,31 @@ module nufenen_pcg_tb;
     $display("NOTE write in the first cycle after the core release %s", error ? "ended with reg_error" : "was executed");
     reg_check(12'd11);
     reload_and_run(2);
+
+    // resets among dense updates of words 0 to 7, drained from the first cycle of drain_ready
+    for (int phase = 0; phase < 8; phase++) begin
+      spikes_before = spikes_since_reset;
+      for (int i = 0; i < 6; i++) begin
+        push_spike(spike_word(12, int'(noise())), 0);
+      end
+      while (spikes_since_reset == spikes_before) begin
+        core_cycles(1);
+      end
+      core_cycles(18 + 5 * phase);
+      #(0.9 * phase);
+      core_reset_now();
+      core_cycles(3);
+      core_reset_release();
+      for (int a = 0; a < (phase % 4 == 0 ? WORDS : 8); a++) begin
+        push_drain(phase % 4 == 0 ? a : (a + 1020) % WORDS, 0);
+      end
+      wait_drains(5000);
+      sweep_words(0, 7);
+      check_balance();
+      load_tables();
+      set_enable(1'b1);
+    end
+    sweep_all();
   endtask
 
   // MANAGEMENT RESET

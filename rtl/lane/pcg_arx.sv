@@ -62,6 +62,17 @@ module pcg_arx
     inject = {pair[63:32] + words[63:32], pair[31:0] + words[31:0]};
   endfunction
 
+  // An injection followed by a round. The words are the sum of both
+  // injection words and the x1 word, so that x0 takes a three-input add
+  // instead of two adds in a row.
+  function automatic logic [63:0] inject_mix(input logic [63:0] pair, input logic [63:0] words, input int amount);
+    logic [31:0] x0;
+    logic [31:0] x1;
+    x0 = pair[63:32] + pair[31:0] + words[63:32];
+    x1 = pair[31:0] + words[31:0];
+    inject_mix = {x0, rotl(x1, amount) ^ x0};
+  endfunction
+
   function automatic logic [31:0] key_one(input logic [31:0] key);
     key_one = rotl(key, 16);
   endfunction
@@ -78,13 +89,14 @@ module pcg_arx
 
   // KEY SCHEDULE
   // Injection words are formed from the slot's key one stage ahead and
-  // registered, so no stage has a slot select in front of its adders.
+  // registered, so no stage has a slot select in front of its adders. The
+  // first and third injections are merged into the round that follows them.
   assign first_key = slot_key[slot[1]];
   assign second_key = slot_key[slot[3]];
   assign third_key = slot_key[slot[6]];
-  assign first_injection_next = {key_one(first_key), key_two(first_key) + 32'd1};
+  assign first_injection_next = {key_one(first_key) + key_two(first_key) + 32'd1, key_two(first_key) + 32'd1};
   assign second_injection_next = {key_two(second_key), second_key + 32'd2};
-  assign third_injection_next = {third_key, key_one(third_key) + 32'd3};
+  assign third_injection_next = {third_key + key_one(third_key) + 32'd3, key_one(third_key) + 32'd3};
 
   always_ff @(posedge stage_clk[2]) begin
     first_injection <= first_injection_next;
@@ -101,12 +113,12 @@ module pcg_arx
   // ROUNDS
   assign mixed[1] = mix(mix(state[0], 13), 15);
   assign mixed[2] = mix(mix(state[1], 26), 6);
-  assign mixed[3] = mix(inject(state[2], first_injection), 17);
+  assign mixed[3] = inject_mix(state[2], first_injection, 17);
   assign mixed[4] = mix(mix(state[3], 29), 16);
   assign mixed[5] = inject(mix(state[4], 24), second_injection);
   assign mixed[6] = mix(mix(state[5], 13), 15);
   assign mixed[7] = mix(mix(state[6], 26), 6);
-  assign mixed[8] = mix(inject(state[7], third_injection), 17);
+  assign mixed[8] = inject_mix(state[7], third_injection, 17);
 
   // STAGE REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin

@@ -24,7 +24,8 @@ module pcg_desc_queue
   output logic [QUEUE_DEPTH-1:0]                slot_eligible,
   output logic [QUEUE_DEPTH-1:0]                slot_done,
   output logic [QUEUE_DEPTH-1:0][31:0]          slot_key,
-  output logic [QUEUE_DEPTH-1:0][WORD_BITS-1:0] slot_step,
+  output logic [QUEUE_DEPTH-1:0][WORD_BITS:0]   slot_count,
+  output logic [QUEUE_DEPTH-1:0]                slot_lane_carry,
   output logic [QUEUE_DEPTH-1:0][15:0]          slot_skip,
   output logic [QUEUE_DEPTH-1:0][15:0]          slot_mean,
   output logic [QUEUE_DEPTH-1:0][15:0]          slot_spread,
@@ -38,11 +39,14 @@ module pcg_desc_queue
   logic [11:0]            target_base;
   logic [12:0]            target_count;
   logic [13:0]            target_end;
-  logic [12:0]            range_end;
+  logic                   clipped;
+  logic [1:0]             lane_offset;
+  logic [2:0]             tail;
   logic [WORD_BITS:0]     first_word;
   logic [WORD_BITS:0]     end_word;
   logic [11:0]            word_count;
   logic                   empty;
+  logic                   rotated_carry;
 
   // ALLOCATION AND RELEASE
   logic [QUEUE_DEPTH-1:0] slot_valid;
@@ -54,14 +58,33 @@ module pcg_desc_queue
   assign target_base = load_data[DESC_BASE_LSB +: 12];
   assign target_count = load_data[DESC_COUNT_LSB +: 13];
   assign target_end = 14'(target_base) + 14'(target_count);
-  assign range_end = (target_end > 14'(TARGETS)) ? 13'(TARGETS) : target_end[12:0];
+  assign clipped = target_end > 14'(TARGETS);
 
   // Both ends of the range round up to a target of this lane, which keeps
-  // target t at word t / 4.
+  // target t at word t / 4. The count and the end are formed from the base
+  // and the count directly rather than from the clipped end, so that each
+  // takes a single carry chain.
+  assign lane_offset = lane_id - target_base[1:0];
+  assign tail = 3'(target_base[1:0]) + 3'(target_count[1:0]);
   assign first_word = (WORD_BITS + 1)'(target_base[11:2]) + (WORD_BITS + 1)'(target_base[1:0] > lane_id);
-  assign end_word = range_end[12:2] + (WORD_BITS + 1)'(range_end[1:0] > lane_id);
-  assign word_count = 12'(end_word) - 12'(first_word);
-  assign empty = first_word >= end_word;
+
+  always_comb begin
+    if (clipped) begin
+      end_word = (WORD_BITS + 1)'(TARGETS / 4);
+      word_count = 12'(TARGETS / 4) - 12'(first_word);
+      empty = first_word[WORD_BITS];
+    end else begin
+      end_word = (WORD_BITS + 1)'(target_base[11:2]) + (WORD_BITS + 1)'(target_count[12:2])
+               + (WORD_BITS + 1)'(tail[2]) + (WORD_BITS + 1)'(tail[1:0] > lane_id);
+      word_count = 12'(target_count[12:2]) + 12'(target_count[1:0] > lane_offset);
+      empty = (target_count[12:2] == '0) && (target_count[1:0] <= lane_offset);
+    end
+  end
+
+  // The carry between the halves of x1 = rotl(key, 16) + lane_id depends on
+  // the key alone, so each slot keeps it and the issuer adds no long carry
+  // behind lane_id.
+  assign rotated_carry = load_data[DESC_KEY_LSB + 16 +: 16] > ~16'(lane_id);
 
   // One slot frees per edge, lowest first, because the credit line carries
   // one pulse for each slot.
@@ -93,18 +116,21 @@ module pcg_desc_queue
     logic                 done_next;
     logic [3:0]           in_flight;
     logic signed [11:0]   budget;                  // words left after the steps in flight
-    logic signed [11:0]   budget_base;
+    logic [11:0]          taken;
+    logic signed [11:0]   remaining;
+    logic signed [11:0]   reserved;
     logic signed [11:0]   budget_next;
-    logic                 words_left;
+    logic                 eligible_next;
     logic                 eligible;
     logic                 field_clk;
     logic                 walk_clk;
     logic [31:0]          key;
+    logic                 lane_carry;
     logic [15:0]          skip;
     logic [15:0]          mean;
     logic [15:0]          spread;
     logic [WORD_BITS:0]   word_end;
-    logic [WORD_BITS-1:0] step;
+    logic [WORD_BITS:0]   count;                   // low key bits plus the step number
     logic [WORD_BITS:0]   next;
 
     assign load_here = load && free_found && (free_slot == slot);
@@ -116,20 +142,26 @@ module pcg_desc_queue
     // ELIGIBILITY
     // The budget counts every step in flight as one word, the least a step
     // can advance. A retiring step takes its gap off even when it ends the
-    // walk, since the budget of a finished slot is never read. Both outcomes
-    // of the issue decision are compared ahead of it because it arrives late.
+    // walk, since the budget of a finished slot is never read. The issue
+    // decision arrives late, so both of its outcomes are formed from
+    // registered terms and selected last. A slot is never issued, and no step
+    // of it retires, on the edge that loads it.
+    assign taken = retire_here ? 12'(retire_gap) : 12'd0;
+    assign remaining = budget - signed'(taken);
+    assign reserved = budget + signed'(~taken);
+
     always_comb begin
       if (load_here) begin
-        budget_base = word_count;
-      end else if (retire_here) begin
-        budget_base = budget - signed'(12'(retire_gap));
+        budget_next = word_count;
+        eligible_next = !empty;
+      end else if (issue_here) begin
+        budget_next = reserved;
+        eligible_next = valid_next && !done_next && (reserved > 12'sd0);
       end else begin
-        budget_base = budget;
+        budget_next = remaining;
+        eligible_next = valid_next && !done_next && (remaining > 12'sd0);
       end
     end
-
-    assign budget_next = issue_here ? (budget_base - 12'sd1) : budget_base;
-    assign words_left = issue_here ? (budget_base > 12'sd1) : (budget_base > 12'sd0);
 
     assign valid_next = load_here || (slot_valid[slot] && !release_here);
     assign done_next = load_here ? empty : (slot_done[slot] || (retire_here && retire_finish));
@@ -148,7 +180,7 @@ module pcg_desc_queue
         slot_done[slot] <= done_next;
         in_flight <= in_flight + 4'(issue_here) - 4'(retire_here);
         budget <= budget_next;
-        eligible <= valid_next && !done_next && words_left;
+        eligible <= eligible_next;
       end
     end
 
@@ -162,6 +194,7 @@ module pcg_desc_queue
 
     always_ff @(posedge field_clk) begin
       key <= load_data[DESC_KEY_LSB +: 32];
+      lane_carry <= rotated_carry;
       skip <= load_data[DESC_SKIP_LSB +: 16];
       mean <= load_data[DESC_MEAN_LSB +: 16];
       spread <= load_data[DESC_SPREAD_LSB +: 16];
@@ -169,6 +202,7 @@ module pcg_desc_queue
     end
 
     assign slot_key[slot] = key;
+    assign slot_lane_carry[slot] = lane_carry;
     assign slot_skip[slot] = skip;
     assign slot_mean[slot] = mean;
     assign slot_spread[slot] = spread;
@@ -184,11 +218,11 @@ module pcg_desc_queue
 
     always_ff @(posedge walk_clk) begin
       if (load_here) begin
-        step <= '0;
+        count <= (WORD_BITS + 1)'(load_data[DESC_KEY_LSB +: WORD_BITS]);
         next <= first_word;
       end else begin
         if (issue_here) begin
-          step <= step + 1'b1;
+          count <= count + 1'b1;
         end
         if (advance_here) begin
           next <= retire_next;
@@ -196,7 +230,7 @@ module pcg_desc_queue
       end
     end
 
-    assign slot_step[slot] = step;
+    assign slot_count[slot] = count;
     assign slot_next[slot] = next;
   end
 

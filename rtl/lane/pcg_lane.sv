@@ -38,7 +38,8 @@ module pcg_lane
   logic [QUEUE_DEPTH-1:0]                slot_eligible;
   logic [QUEUE_DEPTH-1:0]                slot_done;
   logic [QUEUE_DEPTH-1:0][31:0]          slot_key;
-  logic [QUEUE_DEPTH-1:0][WORD_BITS-1:0] slot_step;
+  logic [QUEUE_DEPTH-1:0][WORD_BITS:0]   slot_count;
+  logic [QUEUE_DEPTH-1:0]                slot_lane_carry;
   logic [QUEUE_DEPTH-1:0][15:0]          slot_skip;
   logic [QUEUE_DEPTH-1:0][15:0]          slot_mean;
   logic [QUEUE_DEPTH-1:0][15:0]          slot_spread;
@@ -133,49 +134,51 @@ module pcg_lane
 
   // PIPELINE
   pcg_desc_queue u_queue (
-    .clk            (core_clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .lane_id        (lane_id),
-    .load           (load),
-    .load_data      (load_data),
-    .issue_grant    (issue_grant),
-    .retire_valid   (retire_valid),
-    .retire_slot    (retire_slot),
-    .retire_gap     (retire_gap),
-    .retire_advance (retire_advance),
-    .retire_next    (retire_next),
-    .retire_finish  (retire_finish),
-    .slot_eligible  (slot_eligible),
-    .slot_done      (slot_done),
-    .slot_key       (slot_key),
-    .slot_step      (slot_step),
-    .slot_skip      (slot_skip),
-    .slot_mean      (slot_mean),
-    .slot_spread    (slot_spread),
-    .slot_next      (slot_next),
-    .slot_end       (slot_end),
-    .release_slot   (release_slot)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .lane_id         (lane_id),
+    .load            (load),
+    .load_data       (load_data),
+    .issue_grant     (issue_grant),
+    .retire_valid    (retire_valid),
+    .retire_slot     (retire_slot),
+    .retire_gap      (retire_gap),
+    .retire_advance  (retire_advance),
+    .retire_next     (retire_next),
+    .retire_finish   (retire_finish),
+    .slot_eligible   (slot_eligible),
+    .slot_done       (slot_done),
+    .slot_key        (slot_key),
+    .slot_count      (slot_count),
+    .slot_lane_carry (slot_lane_carry),
+    .slot_skip       (slot_skip),
+    .slot_mean       (slot_mean),
+    .slot_spread     (slot_spread),
+    .slot_next       (slot_next),
+    .slot_end        (slot_end),
+    .release_slot    (release_slot)
   );
 
   pcg_step_issuer u_issuer (
-    .clk           (core_clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .lane_id       (lane_id),
-    .hold          (clearing || test_enable),
-    .drain_valid   (drain_request),
-    .drain_addr    (drain_word_addr),
-    .slot_eligible (slot_eligible),
-    .slot_key      (slot_key),
-    .slot_step     (slot_step),
-    .issue_grant   (issue_grant),
-    .op_valid      (issue_op_valid),
-    .op_drain      (issue_op_drain),
-    .op_slot       (issue_op_slot),
-    .op_addr       (issue_op_addr),
-    .op_x0         (issue_op_x0),
-    .op_x1         (issue_op_x1)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .lane_id         (lane_id),
+    .hold            (clearing || test_enable),
+    .drain_valid     (drain_request),
+    .drain_addr      (drain_word_addr),
+    .slot_eligible   (slot_eligible),
+    .slot_key        (slot_key),
+    .slot_count      (slot_count),
+    .slot_lane_carry (slot_lane_carry),
+    .issue_grant     (issue_grant),
+    .op_valid        (issue_op_valid),
+    .op_drain        (issue_op_drain),
+    .op_slot         (issue_op_slot),
+    .op_addr         (issue_op_addr),
+    .op_x0           (issue_op_x0),
+    .op_x1           (issue_op_x1)
   );
 
   pcg_arx u_arx (

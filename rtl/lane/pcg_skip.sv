@@ -34,6 +34,8 @@ module pcg_skip
   logic [WORD_BITS-1:0] addr [3];
 
   // LOGARITHM
+  logic [4:0]           shift;
+  logic [31:0]          shifted [6];
   logic [5:0]           zeros;
   logic [31:0]          normalized;
   logic [3:0]           fraction;
@@ -95,16 +97,20 @@ module pcg_skip
   end
 
   // LEADING ZEROS AND TABLE
-  always_comb begin
-    zeros = 6'd32;
-    for (int position = 0; position < 32; position++) begin
-      if (in_u0[position]) begin
-        zeros = 6'(31 - position);
-      end
-    end
+  // The word is normalized in five steps of 16, 8, 4, 2 and 1 bits, and each
+  // step that shifts sets one bit of the count. This keeps the count and the
+  // shifted word off a 32-deep priority chain.
+  assign shifted[0] = in_u0;
+
+  for (genvar level = 0; level < 5; level++) begin : g_normalize
+    localparam int WIDTH = 16 >> level;
+
+    assign shift[4-level] = shifted[level][31 -: WIDTH] == '0;
+    assign shifted[level+1] = shift[4-level] ? (shifted[level] << WIDTH) : shifted[level];
   end
 
-  assign normalized = in_u0 << zeros;
+  assign zeros = (in_u0 == '0) ? 6'd32 : 6'(shift);
+  assign normalized = shifted[5];
   assign fraction = normalized[30:27];
 
   always_comb begin

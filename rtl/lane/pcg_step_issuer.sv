@@ -15,7 +15,8 @@ module pcg_step_issuer
 
   input  logic [QUEUE_DEPTH-1:0]       slot_eligible,
   input  logic [QUEUE_DEPTH-1:0][31:0] slot_key,
-  input  logic [QUEUE_DEPTH-1:0][WORD_BITS-1:0] slot_step,
+  input  logic [QUEUE_DEPTH-1:0][WORD_BITS:0] slot_count,
+  input  logic [QUEUE_DEPTH-1:0]       slot_lane_carry,
 
   output logic [QUEUE_DEPTH-1:0]       issue_grant,
 
@@ -66,10 +67,18 @@ module pcg_step_issuer
 
   // FIRST INJECTION
   // Each slot forms its own counter words, which keeps the adders beside
-  // the arbitration rather than behind the slot select.
+  // the arbitration rather than behind the slot select. The slot holds the
+  // carries between the halves of both words, so no carry runs further than
+  // 22 bits. A walk issues at most one step per word, so the low key bits
+  // plus the step number never pass WORD_BITS + 1 bits.
   for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
-    assign first_x0[slot] = slot_key[slot] + 32'(slot_step[slot]);
-    assign first_x1[slot] = {slot_key[slot][15:0], slot_key[slot][31:16]} + 32'(lane_id);
+    logic [31:0]        key;
+    logic [WORD_BITS:0] count;
+
+    assign key = slot_key[slot];
+    assign count = slot_count[slot];
+    assign first_x0[slot] = {key[31:WORD_BITS] + (32 - WORD_BITS)'(count[WORD_BITS]), count[WORD_BITS-1:0]};
+    assign first_x1[slot] = {key[15:0] + 16'(slot_lane_carry[slot]), key[31:16] + 16'(lane_id)};
   end
 
   always_comb begin

@@ -26,7 +26,8 @@ module pcg_weight
   logic [15:0]         spread;
 
   // SCALE
-  logic signed [25:0]  product;
+  logic signed [18:0]  low_product;
+  logic signed [18:0]  high_product;
   logic signed [15:0]  mean;
 
   // OFFSET AND SATURATE
@@ -50,11 +51,14 @@ module pcg_weight
   end
 
   always_ff @(posedge stage_clk[1]) begin
-    product <= 26'(centred * signed'({1'b0, spread}));
+    low_product <= 19'(centred * signed'({1'b0, spread[7:0]}));
+    high_product <= 19'(centred * signed'({1'b0, spread[15:8]}));
     mean <= slot_mean[mean_slot];
   end
 
-  assign shifted = 19'(product >>> 7);
+  // The high partial product is a multiple of 256, so the shift by 7 only
+  // rounds the low one.
+  assign shifted = (high_product <<< 1) + (low_product >>> 7);
   assign total = 20'(mean) + 20'(shifted);
 
   always_ff @(posedge stage_clk[2]) begin

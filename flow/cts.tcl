@@ -1,0 +1,191 @@
+source flow/lib.tcl
+set level $::env(LEVEL)
+read_level_kit $level
+read_db build/$level/5_place.odb
+read_sdc constraints/${level}_func.sdc
+set_kit_rc
+
+# SETTINGS
+set block [ord::get_db_block]
+set signal_layers [[odb::dbStringProperty_find $block flow_signal_layers] getValue]
+set clock_layers [[odb::dbStringProperty_find $block flow_clock_layers] getValue]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layers $rules_clock_layers
+apply_padding
+
+proc report_corners {stage} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "%s: %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $stage $corner \
+            [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+            [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e9 * [sta::worst_slack_scene $scene min]}] \
+            [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+    }
+}
+
+# Slow-corner clock arrivals at the flops, the property being the latest of
+# the loaded corners.
+proc register_arrivals {} {
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    return [lsort -real $arrivals]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# CLOCK TREE
+# IHP's Liberty allows a fanout of 8, on clock nets too, so the leaf clusters
+# stop at 8 sinks and the root is buffered every 100 um. The trunk gets no
+# non-default rule, because repair_timing on such a tree stops with ODB-0445.
+set start [clock seconds]
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -macro_clustering_size 8 -macro_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -balance_levels -repair_clock_nets -apply_ndr none
+puts "cts: tree built in [expr {[clock seconds] - $start}] s"
+
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+estimate_parasitics -placement
+
+# BANK CLOCKS
+# Each bank's gate takes its clock from a trunk net that reaches it about
+# 0.55 ns ahead of the flops at the slow corner, so the banks keep their hold
+# on address and data and give their read data early. Trunk nets with a full
+# fanout of 8 are passed over.
+#
+# The builder balances each bank's gated net with two buffers, which only
+# delay the bank behind its gate. They are taken out first, so that the gate
+# itself can stay later in the tree and keep its enable path.
+set bank_buffers {}
+foreach bank_pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $bank_pin] -filter "direction == output"]]
+    while {[get_property $driver ref_name] ne "sg13g2_slgcp_1"} {
+        lappend bank_buffers $driver
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
+            [get_pins -of_objects $driver -filter "direction == input"]] -filter "direction == output"]]
+    }
+    set gate_net [sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $driver]/GCLK]]]
+    foreach load [get_pins -of_objects [get_nets -of_objects $bank_pin] -filter "direction == input"] {
+        set iterm [sta::sta_to_db_pin $load]
+        $iterm disconnect
+        $iterm connect $gate_net
+    }
+}
+foreach buffer [lsort -unique $bank_buffers] {
+    set inst [sta::sta_to_db_inst $buffer]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        $iterm disconnect
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+puts "cts: [llength [lsort -unique $bank_buffers]] buffers removed behind the bank gates"
+estimate_parasitics -placement
+
+set bank_lead 0.55
+set flops [register_arrivals]
+set flop_mean [mean $flops]
+foreach bank_pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
+    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $bank_pin] -filter "direction == output"]]
+    set gate_clock [get_pins [get_full_name $gate]/CLK]
+    set gate_delay [expr {[get_property $bank_pin arrival_max_rise] - [get_property $gate_clock arrival_max_rise]}]
+    set target [expr {$flop_mean - $bank_lead - $gate_delay}]
+
+    set best {}
+    set best_error 1e9
+    set net [get_nets -of_objects $gate_clock]
+    while {1} {
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} {
+            set arrival 0.0
+        } else {
+            set arrival [get_property $driver arrival_max_rise]
+        }
+        set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+        set error [expr {abs($arrival - $target)}]
+        if {$loads < 8 && $error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set buffer [get_cells -of_objects $driver]
+        if {![string match sg13g2_buf_* [get_property $buffer ref_name]]} {
+            break
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+    }
+    if {$best ne "" && [get_full_name $best] ne [get_full_name [get_nets -of_objects $gate_clock]]} {
+        set iterm [sta::sta_to_db_pin $gate_clock]
+        $iterm disconnect
+        $iterm connect [sta::sta_to_db_net $best]
+        puts "cts: [get_full_name $gate] clocked from [get_full_name $best]"
+    }
+}
+estimate_parasitics -placement
+
+set flops [register_arrivals]
+set flop_mean [mean $flops]
+puts [format "cts: flop clock arrival %.3f to %.3f ns, mean %.3f, at the slow corner" \
+    [lindex $flops 0] [lindex $flops end] $flop_mean]
+foreach bank_pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
+    puts [format "cts: %s at %.3f ns, %.3f ns ahead of the mean flop" [get_full_name $bank_pin] \
+        [get_property $bank_pin arrival_max_rise] [expr {$flop_mean - [get_property $bank_pin arrival_max_rise]}]]
+}
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+report_corners "cts: before repair"
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin 0.05
+
+# Setup repair strings rebuffer cells in series here too, and legalizing the
+# chain then costs up to 2 ns. Each rebuffer that drives only another one is
+# removed and the paths are sized again without buffering. The list is checked
+# before the call, since remove_buffers with no name strips every buffer.
+set chained {}
+foreach inst [get_cells rebuffer*] {
+    set driven [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+    set loads [get_pins -of_objects $driven -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match rebuffer* [get_name [get_cells -of_objects $loads]]]} {
+        lappend chained [get_name $inst]
+    }
+}
+puts "cts: [llength $chained] chained rebuffers removed"
+if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.05 -skip_buffering
+}
+
+# The hold margin is kept small, since hold buffers at the fast corner
+# lengthen the slow-corner paths too.
+repair_timing -hold -hold_margin 0.04
+puts "cts: timing repair done at [expr {[clock seconds] - $start}] s"
+
+# DETAILED PLACEMENT
+detailed_placement -max_displacement {500 800}
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_corners "cts: after repair"
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 3 \
+    > build/$level/6_cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > build/$level/6_cts_hold.rpt
+puts "cts: done at [expr {[clock seconds] - $start}] s"
+
+write_db build/$level/6_cts.odb

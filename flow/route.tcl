@@ -1,0 +1,73 @@
+source flow/lib.tcl
+set level $::env(LEVEL)
+read_level_kit $level
+read_db build/$level/6_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+set_kit_rc
+
+proc report_corners {stage} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "%s: %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $stage $corner \
+            [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+            [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e9 * [sta::worst_slack_scene $scene min]}] \
+            [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+    }
+}
+
+# SETTINGS
+# Only trunk nets are held to the clock layers. Leaf nets route as signals.
+set block [ord::get_db_block]
+set signal_layers [[odb::dbStringProperty_find $block flow_signal_layers] getValue]
+set clock_layers [[odb::dbStringProperty_find $block flow_clock_layers] getValue]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+apply_padding
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    if {$grid eq "NULL"} {
+        error "route: $layer has no tracks"
+    }
+}
+
+# GLOBAL ROUTE
+# Metal1 holds the pins and rails and Metal2 their access, so both keep most
+# of their tracks free of global routes. Detailed routing then takes under
+# half the time of a flat adjustment.
+set_global_routing_layer_adjustment Metal1 0.8
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# An overflow stops the run here, with the congestion report for the cause.
+set start [clock seconds]
+global_route -congestion_iterations 30 -congestion_report_file build/$level/7_congestion.rpt -verbose
+puts "route: global route took [expr {[clock seconds] - $start}] s"
+estimate_parasitics -global_routing
+report_corners "route: global route"
+
+# ANTENNAS
+set stage_start [clock seconds]
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement
+check_antennas -report_file build/$level/7_antenna_global.rpt
+puts "route: antenna repair took [expr {[clock seconds] - $stage_start}] s"
+
+# DETAILED ROUTE
+set stage_start [clock seconds]
+detailed_route -output_drc build/$level/7_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -droute_end_iter 64 -verbose 1
+puts "route: detailed route took [expr {[clock seconds] - $stage_start}] s"
+
+# REPORTS
+check_antennas -report_file build/$level/7_antenna.rpt
+estimate_parasitics -global_routing
+report_corners "route: routed, global-route parasitics"
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 3 \
+    > build/$level/7_route_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > build/$level/7_route_hold.rpt
+puts "route: done at [expr {[clock seconds] - $start}] s"
+
+write_db build/$level/7_route.odb
