@@ -76,7 +76,27 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - not routed
      - not routed
      - 96,893
+   * - C1
+     - ``pcg_lane``
+     - clock tree
+     - tree on L5, bank clocks 0.5 ns early, setup and hold repair
+     - -0.37
+     - -11.9
+     - +0.03
+     - not routed
+     - not routed
+     - not recorded
+   * - R1
+     - ``pcg_lane``
+     - global route
+     - first route of C1
+     - not meaningful
+     - not meaningful
+     - not meaningful
+     - 9,722 edges
+     - not reached
+     - not recorded
 
 Synthesis S2 (``synth -noabc``, Q = 6) gives the cell counts: lane 16,612 without buffers and ties (19,404 with its 2,791 tie cells), top 2,638 (3,823). Hold at placement is with ideal clocks and is not judged before the clock tree.
 
-See ``lane_adders.rst`` for L1 to L4 and ``lane_repair.rst`` for L5.
+See ``lane_adders.rst`` for L1 to L4 and ``lane_repair.rst`` for L5 and ``lane_route.rst`` for C1 and R1.

@@ -50,9 +50,11 @@ The test command is `make ci`. It runs `signoff run --only lock,design,bench,mut
 
 ## Open items
 
-- The lane's worst placed paths (ARX stages, issue budget) are within the trial bound but not met. The RTL is being shortened.
-- Clock trees, routing, antenna repair, fill, GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) are not built. `make signoff` does not exist yet.
-- No full `signoff` run has been made at either level, so `signoff/pending` is not written yet. The checks `crossings`, `gatesim`, `coverage`, `equiv`, `rtl`, `structure`, `slack`, `power`, `ir`, `drc` and `lvs` have not been run.
-- The lane mutation score is 25 of 30 (85% needed) on the first draw. Tests for the survivors are being added. Survivors that no port test can see on a good memory are listed in the run record.
-- The rule check on routed databases (`scripts/check_rules.py`) and the scan shift simulation exist only as first versions and have not run on a routed database.
+- The lane's global route overflows (9,722 edges, run R1 in `runs/lane_route.rst`): the banks block Metal1 to Metal4 and the 37.4 um column east of them carries 195 vertical nets on 136 tracks. The lane floorplan must change (a wider column, or fewer nets between the two interface strips) before routing, GDS and sign-off can go on.
+- The clock tree stage (`flow/cts.tcl`) gives 1.75 to 2.01 ns of insertion at the lane's flops and -0.37 ns setup, +0.03 ns hold after repair (run C1). It is not yet in the Makefile, and neither is `flow/route.tcl`, whose antenna and detailed-route half has never run.
+- Routing, antenna repair, fill, GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) are not built, and `make signoff` does not exist yet.
+- No full `signoff` run has been made at either level, so `signoff/pending` is not written yet. Besides the CI checks, only `crossings` has been run (top, on the placed database: 9 of 9 items pass).
+- The rule check on routed databases (`scripts/check_rules.py`) cannot run until the lane routes, so it counts as failing. The scan shift simulation is not written as a project script yet.
+- Mutant survivors that no port test can see on a good memory (self-test compare paths in a lane, a bank read enable that only adds unused reads, a saturation compare bit that cannot change its result, a free-slot search bit that the credits make unreachable) are left as survivors. A failing memory needs a planted fault case, which is not written.
+- The lane RTL was changed after the placed runs L5 and T1. The placed figures above are from the RTL before that change, and the new RTL has passed the bench and mutants but has not been placed in a recorded run.
 - The lane's starting utilization (47.8%) follows from an outline derived from an earlier netlist. The outline is fixed at RTL freeze.
