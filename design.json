@@ -60,7 +60,9 @@
       "tb/nufenen_pcg_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/skip_zero_keys.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

@@ -48,7 +48,9 @@
       "tb/nufenen_pcg_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/skip_zero_keys.hex"
+    ],
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [

@@ -1828,7 +1828,14 @@ module nufenen_pcg_tb;
     set_population(17, 250, 10);
     set_population(18, 63, 1);
     set_population(19, 230, 20);
-    for (int p = 0; p < 20; p++) begin
+    for (int i = 0; i < 6; i++) begin
+      set_descriptor(200 + i, 512 * i + 3, 1024, 16'h0080 + 16'h0040 * i, 50 - 9 * i, 16'h0100, noise());
+      set_population(21 + i, 205 - i, i + 2);
+    end
+    set_descriptor(206, 77, 0, 0, 5, 0, noise());
+    set_descriptor(207, 2, 1, 0, 6, 0, noise());
+    set_population(27, 205, 3);
+    for (int p = 0; p < 28; p++) begin
       cfg_pop[p][31:17] = 15'(noise());
     end
     load_tables();
@@ -1841,6 +1848,13 @@ module nufenen_pcg_tb;
       end
       sweep_all();
     end
+
+    // long walks followed by an empty range or a single target, each spike into empty queues
+    for (int p = 21; p < 28; p++) begin
+      push_spike(spike_word(p, int'(noise())), 0);
+      wait_quiet(20000);
+    end
+    sweep_all();
 
     // first gaps of every leading-zero count, hit on the last word of the range and then just past it
     for (int i = 0; i < $size(skip_cases); i++) begin
@@ -2036,7 +2050,7 @@ module nufenen_pcg_tb;
     end
   endtask
 
-  // Every port of every macro runs ten operations a row, and the tables and port B take turns.
+  // March C- takes ten operations a row, one a cycle, and the pass over port B follows the pass over port A.
   task automatic check_bist_length(input longint start_edge, input longint done_edge, input bit from_idle);
     if (done_edge - start_edge < 2 * 10 * 256) begin
       fail($sformatf("self-test took %0d cycles, too few for March C- over port A and then port B",
