@@ -12,12 +12,13 @@ RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
 RTL_LANE := $(sort $(wildcard rtl/lane/*.sv))
 RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
 
-.PHONY: all lane top synth place clean
+.PHONY: all lane top synth place gds clean
 
 all: place
 
 lane: build/pcg_lane/5_place.odb
 top: build/nufenen_pcg/5_place.odb
+gds: build/pcg_lane/9_final.gds build/nufenen_pcg/9_final.gds
 synth: build/pcg_lane/1_synth.v build/nufenen_pcg/1_synth.v
 place: lane top
 
@@ -56,6 +57,18 @@ $(STAMPS)/pdn_%: flow/lib.tcl flow/pdn_%.tcl FORCE
 $(STAMPS)/place_%: flow/lib.tcl flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 
+$(STAMPS)/cts_%: flow/lib.tcl flow/cts.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
+
+$(STAMPS)/groute_%: flow/lib.tcl flow/groute.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/droute_%: flow/lib.tcl flow/droute.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/final_%: flow/lib.tcl flow/final.tcl scripts/stream_gds.py FORCE
+	$(stamp)
+
 $(STAMPS)/views: flow/lib.tcl flow/abstract.tcl flow/timing_model.tcl constraints/pcg_lane_func.sdc constraints/pcg_lane.sdc FORCE
 	$(stamp)
 
@@ -77,8 +90,38 @@ build/%/4_pdn.odb: build/%/3_scan.odb $(STAMPS)/pdn_%
 build/%/5_place.odb: build/%/4_pdn.odb $(STAMPS)/place_%
 	LEVEL=$* $(OPENROAD) -log $(@D)/5_place.log flow/place.tcl
 
-# The placement check reads the scan database, so no stage database is removed.
-.PRECIOUS: build/%/1_synth.v build/%/2_floorplan.odb build/%/3_scan.odb build/%/4_pdn.odb $(STAMPS)/%
+build/%/6_cts.odb: build/%/5_place.odb $(STAMPS)/cts_%
+	LEVEL=$* $(OPENROAD) -log $(@D)/6_cts.log flow/cts.tcl
+
+build/%/7_groute.odb: build/%/6_cts.odb $(STAMPS)/groute_%
+	LEVEL=$* $(OPENROAD) -log $(@D)/7_groute.log flow/groute.tcl
+
+build/%/8_droute.odb: build/%/7_groute.odb $(STAMPS)/droute_%
+	LEVEL=$* $(OPENROAD) -log $(@D)/8_droute.log flow/droute.tcl
+
+build/%/9_final.odb: build/%/8_droute.odb $(STAMPS)/final_%
+	LEVEL=$* $(OPENROAD) -log $(@D)/9_final.log flow/final.tcl
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $(foreach name,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(KIT_REF)/sg13g2_sram/lef/$(name).lef)
+KIT_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(foreach name,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(KIT_REF)/sg13g2_sram/gds/$(name).gds)
+
+build/pcg_lane/9_final.gds: build/pcg_lane/9_final.odb
+	$(PYTHON_EXE) scripts/stream_gds.py --def build/pcg_lane/9_final.def --top pcg_lane \
+	    --lef $(KIT_LEFS) --gds $(KIT_GDS) --output $@ > $(@D)/9_final_gds.log 2>&1
+
+build/nufenen_pcg/9_final.gds: build/nufenen_pcg/9_final.odb build/pcg_lane/9_final.gds
+	$(PYTHON_EXE) scripts/stream_gds.py --def build/nufenen_pcg/9_final.def --top nufenen_pcg \
+	    --lef $(KIT_LEFS) build/pcg_lane/pcg_lane.lef --gds $(KIT_GDS) build/pcg_lane/9_final.gds \
+	    --output $@ > $(@D)/9_final_gds.log 2>&1
+
+# The placement check reads the scan database, so no stage database is removed,
+# and the stamps must stay for a kept build folder to be reused.
+.SECONDARY:
+.PRECIOUS: build/%/1_synth.v build/%/2_floorplan.odb build/%/3_scan.odb build/%/4_pdn.odb build/%/5_place.odb \
+    build/%/6_cts.odb build/%/7_groute.odb build/%/8_droute.odb build/%/9_final.odb $(STAMPS)/%
 
 # The settings file is committed with its generator and made again only when
 # its content would change.
@@ -88,10 +131,10 @@ flow/rules/manufacturing.tcl: scripts/make_rules.py
 
 # LANE VIEWS
 # The top sees the placed lane through its abstract and one timing view a corner.
-build/pcg_lane/pcg_lane.lef: build/pcg_lane/5_place.odb $(STAMPS)/views
+build/pcg_lane/pcg_lane.lef: build/pcg_lane/9_final.odb $(STAMPS)/views
 	$(OPENROAD) -log $(@D)/abstract.log flow/abstract.tcl
 
-build/pcg_lane/pcg_lane_%.lib: build/pcg_lane/5_place.odb $(STAMPS)/views
+build/pcg_lane/pcg_lane_%.lib: build/pcg_lane/9_final.odb $(STAMPS)/views
 	CORNER=$* $(OPENROAD) -log $(@D)/timing_model_$*.log flow/timing_model.tcl
 
 build/nufenen_pcg/2_floorplan.odb build/nufenen_pcg/5_place.odb: build/pcg_lane/pcg_lane.lef \

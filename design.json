@@ -14,6 +14,7 @@
     "rtl/lane/pcg_skip.sv",
     "rtl/lane/pcg_weight.sv",
     "rtl/lane/pcg_index_stage.sv",
+    "rtl/lane/pcg_accumulate_pair.sv",
     "rtl/lane/pcg_accumulate.sv",
     "rtl/lane/pcg_lane_bist.sv",
     "rtl/lane/pcg_lane.sv",

@@ -271,25 +271,31 @@ Lane outline
 
 The lane's starting utilization is its synthesized standard-cell area, with scan flops in, over its placeable area, which is the lane's rows less the banks and the rows they cut. The target is 47%. The sign-off utilization figure counts the banks too and reads higher.
 
-The lane's width is set by the die's shape and the grid. Four lanes of width ``w`` stand side by side with three channels and margins of one strap pitch, the die is 1.6 times as wide as it is high, and the band at the north is as tall as the keep-out, one sixth of the die width. With a south strip of 80.64 um (21 rows and the rail offset) the lane height follows the width:
+The lane's width is set by the banks and by the column east of them. The banks are 702.83 um wide and block Metal1 to Metal4, and Metal5 runs across them, so every vertical net between the two interface strips and the logic at the north passes that column. Each pair of banks therefore has its own accumulate datapath in its strip, bit-sliced along the banks' data pins, and only the op stream, the read address, the clear walk, the self-test commands and the drained word cross between strips. With the first netlist, whose single datapath served all four banks, 195 nets met 136 free tracks in a 37 um column (run R1).
 
-.. code-block:: text
+The lane pitch ``w + c`` must be a whole number of TopMetal1 strap pitches (46.08 um, 24 reserved-track pitches of 1.92 um), so that straps and reserved tracks line up in every lane. A pitch of 18 straps (829.44 um) with channels of 40.32 um gives ``w`` = 789.12 um and a column of 83.04 um, about 170 Metal2 tracks and 130 free Metal4 tracks.
 
-   W = 4 w + 3 c + 86.4
-   h = W (1/1.6 - 1/6) - 80.64 = 0.458 W - 80.64     (um)
+The height then follows from the placeable area at 47%. The rows are the lane inset by two sites at each side and one row at each end, and the four banks with their sliver rows block 4 x 704.83 x 139.86 = 394,312 um2. The scan netlist of the pair datapath gives the starting area, and the height is the nearest row count to 47%:
 
-The lane pitch ``w + c`` must be a whole number of TopMetal1 strap pitches (46.08 um, 24 reserved-track pitches of 1.92 um), so that straps and reserved tracks line up in every lane. The placeable area at 47% then fixes ``w``:
+- Standard cells of the lane at Q = 6 with scan flops in: 306,900 um2 (run L6).
+- Placeable area at 47%: about 653,000 um2.
+- 367 rows give ``h`` = 1,387.26 um.
 
-- Synthesized cells of the lane at Q = 6: 264,216 um2 (19,404 cells). Scan flops add 14.515 um2 to each of the 2,277 flops, so the starting area is 297,275 um2.
-- Placeable area at 47%: 632,500 um2. The rows are the lane inset by two sites at each side and one row at each end, ``(w - 1.92)(h - 7.56)``, and the four banks with their sliver rows block 4 x 704.83 x 139.86 = 394,312 um2.
-- A pitch of 17 straps (783.36 um) gives ``w`` = 743.04 um and channels of 40.32 um, and 365 rows give ``h`` = 1,379.70 um.
+The outline is fixed at RTL freeze from the final netlist.
 
-The synthesized netlist of the trial gives 47.8% in this outline (run L5). One row more lowers it by about 0.45 points. The outline is fixed at RTL freeze from the final netlist.
-
-Inside the lane the banks stand flush with the west and south edges in back-to-back pairs (MX, R0, MX, R0 from the south). Their pins are on one long edge, so each pair faces a shared interface strip of 12 rows (48.2 um) that holds both banks' accumulate datapath. A column 37 um wide east of the banks joins the strips to the logic. The queue, issuer and generator fill the northern 0.75 mm, so the data flows south.
+Inside the lane the banks stand flush with the west and south edges in back-to-back pairs (MX, R0, MX, R0 from the south). Their pins are on one long edge, so each pair faces a shared interface strip of 12 rows (48.2 um) that holds the pair's datapath. The column joins the strips to the logic. The queue, issuer and generator fill the northern 0.73 mm, so the data flows south.
 
 Die
 ~~~
+
+The die is as wide as four lanes, three channels and a margin of one strap pitch at each side, and 1.6 times as wide as it is high. The keep-out is one sixth of the width. The lanes then leave a band above them that is taller than the keep-out, so the descriptor bus reaches the east lane below the keep-out and never has to pass its west side.
+
+.. code-block:: text
+
+   W = 4 w + 3 c + 2 x 46.08 = 3,369.60 um
+   H = W / 1.6 = 2,106.00 um
+   keep-out = W / 6 = 561.60 um
+   band = H - 80.64 - h = 638.10 um
 
 .. list-table::
    :header-rows: 1
@@ -297,13 +303,13 @@ Die
    * - Item
      - Size
    * - Die
-     - 3,179.52 x 1,990.26 um (1.598:1)
+     - 3,369.60 x 2,106.00 um (1.6:1), 7.096 mm2
    * - Keep-out
-     - 529.92 um square at the north-east corner
+     - 561.60 um square at the north-east corner
    * - Band
-     - 529.92 um tall, west of the keep-out
+     - 638.10 um tall, the full width below the keep-out and west of it above
    * - Lanes
-     - 743.04 x 1,379.70 um, at x = 46.08 + 783.36 k and y = 80.64
+     - 789.12 x 1,387.26 um, at x = 46.08 + 829.44 k and y = 80.64
    * - Channels
      - 40.32 um, no cells
    * - South strip
@@ -311,7 +317,7 @@ Die
 
 The keep-out for the process monitor and its ESD clamp is blocked for placement and every routing layer. The band holds the three tables against the north edge with their pins facing south (population table, then the two descriptor halves) and the top's own logic. Spike, register port, clocks and resets enter on the west edge within the band. The drain pins sit on the east edge at its south end, below the keep-out, and scan and self-test pins on the south edge.
 
-Each lane takes the descriptor and self-test buses, its clock, its reset and its number in the western 0.2 mm of its north edge. Every lane can reach that window, including the one under the keep-out, whose window ends 53 um west of it. The bus leaves the band's south edge and passes the keep-out's west side to reach the last lane.
+Each lane takes the descriptor and self-test buses, its clock, its reset and its number in the western 0.2 mm of its north edge. Every lane can reach that window from the band, including the one under the keep-out.
 
 Tracks follow the technology LEF: Metal2 and Metal4 at 0.48 um in x, Metal1, Metal3 and Metal5 at 0.42 um in y. Lane origins lie on multiples of the strap pitch, which is itself a multiple of four Metal4 pitches, so that reserved tracks and supply straps line up across the levels.
 

@@ -167,6 +167,7 @@ puts "cts: [llength $chained] chained rebuffers removed"
 if {[llength $chained] > 0} {
     remove_buffers {*}$chained
     estimate_parasitics -placement
+    repair_design -max_wire_length 250
     repair_timing -setup -setup_margin 0.05 -skip_buffering
 }
 

@@ -19,11 +19,17 @@ if {[dbu $lane_pitch] % [dbu $strap_pitch] != 0} {
 }
 # The lanes stand 1.26 um above the south strip's top rail, so that the rail
 # keeps its via stacks and stays out of the lanes' obstructions.
+# The die is as wide as the four lanes with a strap pitch of margin at each
+# side, and 1.6 times as wide as it is tall. The band above the lanes is then
+# taller than the keep-out, so the bus reaches the east lane below it.
 set lane_x $strap_pitch
 set lane_y [expr {21 * $rules_row_height + 1.26}]
-set keepout 529.92
-set die_width [expr {6 * $keepout}]
-set die_height [expr {$lane_y + $lane_height + $keepout}]
+set die_width [expr {2 * $lane_x + 4 * $lane_pitch - $channel}]
+set die_height [expr {$die_width / 1.6}]
+set keepout [expr {$die_width / 6}]
+if {$lane_y + $lane_height + $keepout > $die_height} {
+    error "floorplan: the lanes and the keep-out do not fit a die of $die_width x $die_height um"
+}
 set core_x 0.96
 set core_y $rules_row_height
 initialize_floorplan -site $rules_site \

@@ -8,8 +8,8 @@ link_design pcg_lane
 # that keeps the die near 1.6 to 1. The core stands two sites in from the
 # sides and one row from the ends, so the rails end inside the outline and
 # only the TopMetal1 straps become supply pins.
-set lane_width 743.04
-set lane_height 1379.70
+set lane_width 789.12
+set lane_height 1387.26
 set core_x 0.96
 set core_y $rules_row_height
 initialize_floorplan -site $rules_site \
@@ -29,7 +29,7 @@ set bank_master [[lindex $banks 0] getMaster]
 set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 set row $rules_row_height
-set strip_rows 12
+set strip_rows 16
 set pin_gap 1.26
 set halo 2.0
 

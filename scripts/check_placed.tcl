@@ -253,8 +253,11 @@ if {$level eq "pcg_lane"} {
     check_side {desc_* bist_* core_clk core_rst_n lane_id*} north 0 200
     check_side {drain_* scan_*} south 0 $die_width
 } else {
-    set keepout [expr {$die_width / 6}]
-    set band_floor [expr {$die_height - $keepout}]
+    # The band holds the top's logic above the lanes.
+    set band_floor 0
+    foreach lane [insts_of_master pcg_lane] {
+        set band_floor [expr {max($band_floor, [microns [[$lane getBBox] yMax]])}]
+    }
     check_side {spike_* reg_* core_clk mgmt_clk core_rst_n mgmt_rst_n} west $band_floor $die_height
     check_side {drain_*} east 0 $band_floor
     check_side {scan_* bist_*} south 0 $die_width

@@ -1,4 +1,4 @@
-// Four accumulator banks with read-add-write, forwarding and the clear walk.
+// Four accumulator banks in two pairs, with the clear walk and the drain result.
 module pcg_accumulate
   import pcg_pkg::*;
 (
@@ -29,110 +29,13 @@ module pcg_accumulate
   output logic [31:0]               drain_word
 );
 
-  // CAPTURE STAGE
-  logic                 capture_clk;
-  logic                 capture_valid;
-  logic                 capture_drain;
-  logic [WORD_BITS-1:0] capture_word;
-  logic [15:0]          capture_weight;
-  logic [31:0]          capture_data;
-  logic                 match_last;
-  logic                 match_before;
-
-  // FORWARDING REGISTERS
-  logic                 last_clk;
-  logic                 last_valid;
-  logic [WORD_BITS-1:0] last_word;
-  logic [31:0]          last_data;
-  logic                 before_clk;
-  logic [31:0]          before_data;
-
-  // WRITE STAGE
-  logic [31:0]          base;
-  logic [31:0]          sum;
-  logic [31:0]          write_data;
-  logic [ROW_BITS-1:0]  write_row;
-
   // CLEAR WALK
   logic [ROW_BITS-1:0]  clear_row;
   logic                 clear_write;
 
-  pcg_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (op_valid),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_valid <= 1'b0;
-    end else begin
-      capture_valid <= op_valid;
-    end
-  end
-
-  // Both hazards are resolved here, one cycle ahead of the add. The op in
-  // the write stage now becomes the last write, and the last write becomes
-  // the one before.
-  always_ff @(posedge capture_clk) begin
-    capture_drain <= op_drain;
-    capture_word <= op_word;
-    capture_weight <= op_weight;
-    capture_data <= a_rdata[op_word[1:0]];
-    match_last <= capture_valid && (capture_word == op_word);
-    match_before <= last_valid && (last_word == op_word);
-  end
-
-  // ADD AND WRITE
-  always_comb begin
-    if (match_last) begin
-      base = last_data;
-    end else if (match_before) begin
-      base = before_data;
-    end else begin
-      base = capture_data;
-    end
-  end
-
-  assign sum = base + {{16{capture_weight[15]}}, capture_weight};
-  assign write_data = (capture_valid && !capture_drain) ? sum : 32'd0;
-  assign clear_write = clearing && !bist_en;
-  assign write_row = clear_write ? clear_row : capture_word[WORD_BITS-1:2];
-
-  assign drain_done = capture_valid && capture_drain;
-  assign drain_word = base;
-
-  pcg_clock_gate u_last_gate (
-    .clk         (clk),
-    .enable      (capture_valid),
-    .test_enable (scan_en),
-    .gated_clk   (last_clk)
-  );
-
-  pcg_clock_gate u_before_gate (
-    .clk         (clk),
-    .enable      (last_valid),
-    .test_enable (scan_en),
-    .gated_clk   (before_clk)
-  );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_valid <= 1'b0;
-    end else begin
-      last_valid <= capture_valid;
-    end
-  end
-
-  always_ff @(posedge last_clk) begin
-    last_word <= capture_word;
-    last_data <= write_data;
-  end
-
-  always_ff @(posedge before_clk) begin
-    before_data <= last_data;
-  end
+  // PAIRS
+  logic [1:0]           pair_done;
+  logic [1:0][31:0]     pair_word;
 
   // CLEAR
   always_ff @(posedge clk or negedge rst_n) begin
@@ -150,57 +53,41 @@ module pcg_accumulate
     end
   end
 
-  // BANKS
-  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    logic a_enable;
-    logic b_enable;
-    logic a_clk;
-    logic b_clk;
+  assign clear_write = clearing && !bist_en;
 
-    assign a_enable = read_enable && (read_word[1:0] == bank);
-    assign b_enable = clear_write || (capture_valid && (capture_word[1:0] == bank));
-
-    pcg_clock_gate u_a_gate (
-      .clk         (clk),
-      .enable      (a_enable || a_bist_enable),
-      .test_enable (scan_en),
-      .gated_clk   (a_clk)
-    );
-
-    pcg_clock_gate u_b_gate (
-      .clk         (clk),
-      .enable      (b_enable || b_bist_enable),
-      .test_enable (scan_en),
-      .gated_clk   (b_clk)
-    );
-
-    pcg_sram_2p_256x32 u_sram (
-      .a_clk         (a_clk),
-      .a_enable      (a_enable),
-      .a_write       (1'b0),
-      .a_read        (1'b1),
-      .a_addr        (read_word[WORD_BITS-1:2]),
-      .a_wdata       (32'd0),
-      .a_rdata       (a_rdata[bank]),
-      .b_clk         (b_clk),
-      .b_enable      (b_enable),
-      .b_write       (1'b1),
-      .b_read        (1'b0),
-      .b_addr        (write_row),
-      .b_wdata       (write_data),
-      .b_rdata       (b_rdata[bank]),
+  // Each pair of banks has its own datapath in the strip that the two banks
+  // face, so that read and write data never cross a bank.
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    pcg_accumulate_pair #(
+      .PAIR (pair[0])
+    ) u_pair (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .read_enable   (read_enable),
+      .read_word     (read_word),
+      .op_valid      (op_valid),
+      .op_drain      (op_drain),
+      .op_word       (op_word),
+      .op_weight     (op_weight),
+      .clear_write   (clear_write),
+      .clear_row     (clear_row),
       .bist_en       (bist_en),
       .a_bist_enable (a_bist_enable),
-      .a_bist_write  (bist_write),
-      .a_bist_read   (bist_read),
-      .a_bist_addr   (bist_addr),
-      .a_bist_wdata  (bist_wdata),
       .b_bist_enable (b_bist_enable),
-      .b_bist_write  (bist_write),
-      .b_bist_read   (bist_read),
-      .b_bist_addr   (bist_addr),
-      .b_bist_wdata  (bist_wdata)
+      .bist_write    (bist_write),
+      .bist_read     (bist_read),
+      .bist_addr     (bist_addr),
+      .bist_wdata    (bist_wdata),
+      .a_rdata       (a_rdata[2 * pair +: 2]),
+      .b_rdata       (b_rdata[2 * pair +: 2]),
+      .drain_done    (pair_done[pair]),
+      .drain_word    (pair_word[pair])
     );
   end
+
+  // DRAIN RESULT
+  assign drain_done = |pair_done;
+  assign drain_word = pair_done[1] ? pair_word[1] : pair_word[0];
 
 endmodule

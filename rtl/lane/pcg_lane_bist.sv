@@ -35,9 +35,7 @@ module pcg_lane_bist
   logic        check_b;
   logic        expected;
   logic [31:0] background;
-  logic [31:0] differs_a;
-  logic [31:0] differs_b;
-  logic [31:0] mismatch;
+  logic [1:0]  pair_mismatch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -63,7 +61,8 @@ module pcg_lane_bist
 
   // The banks answer on the edge after the command, and their outputs are
   // folded per bit before any wide reduction because little of the cycle is
-  // left after the access time.
+  // left after the access time. Each pair is folded on its own, in the strip
+  // that its banks face.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_a <= 1'b0;
@@ -79,11 +78,20 @@ module pcg_lane_bist
   end
 
   assign background = {32{expected}};
-  assign differs_a = (a_rdata[0] ^ background) | (a_rdata[1] ^ background) | (a_rdata[2] ^ background) | (a_rdata[3] ^ background);
-  assign differs_b = (b_rdata[0] ^ background) | (b_rdata[1] ^ background) | (b_rdata[2] ^ background) | (b_rdata[3] ^ background);
 
-  always_ff @(posedge clk) begin
-    mismatch <= ({32{check_a}} & differs_a) | ({32{check_b}} & differs_b);
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    logic [31:0] differs_a;
+    logic [31:0] differs_b;
+    logic [31:0] mismatch;
+
+    assign differs_a = (a_rdata[2 * pair] ^ background) | (a_rdata[2 * pair + 1] ^ background);
+    assign differs_b = (b_rdata[2 * pair] ^ background) | (b_rdata[2 * pair + 1] ^ background);
+
+    always_ff @(posedge clk) begin
+      mismatch <= ({32{check_a}} & differs_a) | ({32{check_b}} & differs_b);
+    end
+
+    assign pair_mismatch[pair] = |mismatch;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -91,7 +99,7 @@ module pcg_lane_bist
       fail <= 1'b0;
     end else if (!test_enable) begin
       fail <= 1'b0;
-    end else if (|mismatch) begin
+    end else if (|pair_mismatch) begin
       fail <= 1'b1;
     end
   end

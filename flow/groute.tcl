@@ -55,19 +55,12 @@ check_placement
 check_antennas -report_file build/$level/7_antenna_global.rpt
 puts "route: antenna repair took [expr {[clock seconds] - $stage_start}] s"
 
-# DETAILED ROUTE
-set stage_start [clock seconds]
-detailed_route -output_drc build/$level/7_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -droute_end_iter 64 -verbose 1
-puts "route: detailed route took [expr {[clock seconds] - $stage_start}] s"
-
 # REPORTS
-check_antennas -report_file build/$level/7_antenna.rpt
 estimate_parasitics -global_routing
-report_corners "route: routed, global-route parasitics"
+report_corners "route: after antenna repair"
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 3 \
-    > build/$level/7_route_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > build/$level/7_route_hold.rpt
-puts "route: done at [expr {[clock seconds] - $start}] s"
+    > build/$level/7_groute_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > build/$level/7_groute_hold.rpt
 
-write_db build/$level/7_route.odb
+write_db build/$level/7_groute.odb
+

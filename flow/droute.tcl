@@ -1,0 +1,29 @@
+source flow/lib.tcl
+set level $::env(LEVEL)
+read_level_kit $level
+read_db build/$level/7_groute.odb
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+set_kit_rc
+
+# SETTINGS
+set block [ord::get_db_block]
+set signal_layers [[odb::dbStringProperty_find $block flow_signal_layers] getValue]
+set clock_layers [[odb::dbStringProperty_find $block flow_clock_layers] getValue]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set top_layer [lindex [split $signal_layers -] end]
+
+# DETAILED ROUTE
+set start [clock seconds]
+detailed_route -output_drc build/$level/8_droute_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
+    -droute_end_iter 64 -verbose 1
+puts "route: detailed route took [expr {[clock seconds] - $start}] s"
+
+# REPORTS
+check_antennas -report_file build/$level/8_antenna.rpt
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 3 \
+    > build/$level/8_droute_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > build/$level/8_droute_hold.rpt
+
+write_db build/$level/8_droute.odb
