@@ -1793,6 +1793,7 @@ module nufenen_pcg_tb;
   endfunction
 
   task automatic test_geometry();
+    longint lone_edges [2];
     int geo_base [32] = '{0, 1, 2, 3, 1, 2, 3, 1, 2, 3, 5, 6, 7, 4093, 4094, 4095,
                           4095, 4092, 4000, 2047, 1023, 0, 100, 4095, 0, 1, 3, 2, 4090, 9, 4088, 11};
     int geo_count [32] = '{1, 1, 1, 1, 2, 2, 2, 3, 3, 3, 8, 9, 13, 100, 8191, 1,
@@ -1878,7 +1879,44 @@ module nufenen_pcg_tb;
       push_spike(spike_word(20, 16'h5A5A), 0);
       sweep_all();
     end
+
+    // once the short walks end, the last slot issues alone, one step a cycle
+    lone_walk_edges(20, lone_edges[0]);
+    lone_walk_edges(60, lone_edges[1]);
+    if (lone_edges[1] - lone_edges[0] != 40) begin
+      fail($sformatf("a lone walk of 60 words a lane ends %0d edges after one of 20, 40 expected",
+                     lone_edges[1] - lone_edges[0]));
+    end
     reg_check(ADDR_SPIKES);
+  endtask
+
+  // Six descriptors fill every queue slot. Five walk 8 words a lane, and the
+  // sixth walks the given number of words a lane and ends alone.
+  task automatic lone_walk_edges(input int words, output longint edges);
+    int cycles;
+    for (int i = 0; i < 5; i++) begin
+      set_descriptor(240 + i, 2048 + 32 * i, 32, 0, 3 + i, 0, noise());
+    end
+    set_descriptor(245, 0, 4 * words, 0, 11, 0, noise());
+    set_population(30, 240, 6);
+    for (int i = 240; i < 246; i++) begin
+      write_descriptor(i, cfg_desc[i]);
+    end
+    reg_write_word(12'd30, cfg_pop[30]);
+    wait_quiet(20000);
+    push_spike(spike_word(30, 16'h0F0F), 0);
+    cycles = 0;
+    do begin
+      @(negedge core_clk);
+      cycles++;
+      if (cycles > 20000) begin
+        fail("drain_idle never rose after the lone walk");
+        finish_bench();
+      end
+    end while (spike_fifo.size() != 0 || spike_valid || idle_rise_edge <= last_accept_edge);
+    edges = idle_rise_edge - last_accept_edge;
+    $display("lone walk of %0d words a lane: drain_idle rose %0d edges after the accept", words, edges);
+    sweep_all();
   endtask
 
   // RACES AND REWRITES
