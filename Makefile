@@ -130,18 +130,48 @@ flow/rules/manufacturing.tcl: scripts/make_rules.py
 	if cmp -s $@.new $@; then rm -f $@.new; touch $@; else mv $@.new $@; fi
 
 # LANE VIEWS
-# The top sees the placed lane through its abstract and one timing view a corner.
-build/pcg_lane/pcg_lane.lef: build/pcg_lane/9_final.odb $(STAMPS)/views
-	$(OPENROAD) -log $(@D)/abstract.log flow/abstract.tcl
+# The top sees the lane through its abstract and one timing view a corner,
+# taken from the routed lane. Until the lane routes, the top can be placed
+# against the lane's clock-tree database with LANE_VIEW_STAGE=6_cts.
+LANE_VIEW_STAGE ?= 9_final
 
-build/pcg_lane/pcg_lane_%.lib: build/pcg_lane/9_final.odb $(STAMPS)/views
-	CORNER=$* $(OPENROAD) -log $(@D)/timing_model_$*.log flow/timing_model.tcl
+build/pcg_lane/pcg_lane.lef: build/pcg_lane/$(LANE_VIEW_STAGE).odb $(STAMPS)/views
+	STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) -log $(@D)/abstract.log flow/abstract.tcl
+
+build/pcg_lane/pcg_lane_%.lib: build/pcg_lane/$(LANE_VIEW_STAGE).odb $(STAMPS)/views
+	STAGE=$(LANE_VIEW_STAGE) CORNER=$* $(OPENROAD) -log $(@D)/timing_model_$*.log flow/timing_model.tcl
 
 build/nufenen_pcg/2_floorplan.odb build/nufenen_pcg/5_place.odb: build/pcg_lane/pcg_lane.lef \
     build/pcg_lane/pcg_lane_slow.lib build/pcg_lane/pcg_lane_typ.lib build/pcg_lane/pcg_lane_fast.lib
 
 clean:
 	rm -rf build/pcg_lane build/nufenen_pcg
+
+# SIGN-OFF (outside CI)
+# Every level to GDS, the sign-off command at each, and the project's own
+# checks: the four-state reset simulation, the scan shift through every
+# chain and the rule check on each routed database.
+.PHONY: signoff checks xstate scan-shift rules
+signoff: gds build/pcg_lane/pcg_lane.lef
+	signoff run -j $(THREADS) signoff/pcg_lane.toml --out build/signoff/pcg_lane
+	signoff run -j $(THREADS) signoff/nufenen_pcg.toml --out build/signoff/nufenen_pcg
+	$(MAKE) --no-print-directory -k checks
+
+checks: xstate scan-shift rules
+
+xstate: build/pcg_lane/1_synth.v build/nufenen_pcg/1_synth.v
+	scripts/xstate.sh
+
+scan-shift: build/pcg_lane/9_final.odb build/nufenen_pcg/9_final.odb
+	python3 scripts/scan_shift.py --level pcg_lane --netlist build/pcg_lane/9_final.v \
+	    --chains build/pcg_lane/5_scan_chains.txt --work build/pcg_lane/scan_shift
+	python3 scripts/scan_shift.py --level nufenen_pcg --netlist build/nufenen_pcg/9_final.v \
+	    --chains build/nufenen_pcg/5_scan_chains.txt --lane-netlist build/pcg_lane/9_final.v \
+	    --lane-chains build/pcg_lane/5_scan_chains.txt --work build/nufenen_pcg/scan_shift
+
+rules: build/pcg_lane/9_final.odb build/nufenen_pcg/9_final.odb
+	LEVEL=pcg_lane openroad -python -no_init -no_splash -exit scripts/check_rules.py
+	LEVEL=nufenen_pcg openroad -python -no_init -no_splash -exit scripts/check_rules.py
 
 # MODEL CHECKS (outside CI)
 .PHONY: model

@@ -54,7 +54,7 @@ Lane
    * - Index stage
      - Adds the gap to the slot's next word, drops steps past the end, frees slots, and drives the bank read address
    * - Accumulate
-     - Four 2-port 256x32 banks (``RM_IHPSG13_2P_256x32_c2_bm_bist``), read on port A, written on port B, two forwarding registers
+     - Four 2-port 256x32 banks (``RM_IHPSG13_2P_256x32_c2_bm_bist``) in two pairs, read on port A, written on port B. Each pair has its own read-add-write datapath with two forwarding registers.
    * - Bank self-test
      - Applies the top's March commands to the banks and keeps a sticky fail flag
 
@@ -277,13 +277,13 @@ The lane pitch ``w + c`` must be a whole number of TopMetal1 strap pitches (46.0
 
 The height then follows from the placeable area at 47%. The rows are the lane inset by two sites at each side and one row at each end, and the four banks with their sliver rows block 4 x 704.83 x 139.86 = 394,312 um2. The scan netlist of the pair datapath gives the starting area, and the height is the nearest row count to 47%:
 
-- Standard cells of the lane at Q = 6 with scan flops in: 306,900 um2 (run L6).
-- Placeable area at 47%: about 653,000 um2.
-- 367 rows give ``h`` = 1,387.26 um.
+- Standard cells of the lane at Q = 6: 288,936 um2 (21,713 cells, 18,731 without buffers and ties). Scan flops add 14.515 um2 to each of the 2,469 flops, so the starting area is 324,774 um2.
+- Placeable area at 47%: 691,000 um2.
+- 367 rows give ``h`` = 1,387.26 um, and 691,628 um2 of free rows, 47.0% (run L9).
 
 The outline is fixed at RTL freeze from the final netlist.
 
-Inside the lane the banks stand flush with the west and south edges in back-to-back pairs (MX, R0, MX, R0 from the south). Their pins are on one long edge, so each pair faces a shared interface strip of 12 rows (48.2 um) that holds the pair's datapath. The column joins the strips to the logic. The queue, issuer and generator fill the northern 0.73 mm, so the data flows south.
+Inside the lane the banks stand flush with the west and south edges in back-to-back pairs (MX, R0, MX, R0 from the south). Their pins are on one long edge, so each pair faces a shared interface strip of 16 rows (60.5 um) that holds the pair's datapath. The pair's registers and clock gates are set in its strip before global placement, beside the data pins of their bit, so that the placer keeps the pair's logic there. The column joins the strips to the logic. The queue, issuer and generator fill the northern 0.70 mm, so the data flows south.
 
 Die
 ~~~

@@ -1,6 +1,6 @@
 source flow/lib.tcl
 read_kit
-read_db build/pcg_lane/9_final.odb
+read_db build/pcg_lane/$::env(STAGE).odb
 set lef build/pcg_lane/pcg_lane.lef
 write_abstract_lef -bloat_occupied_layers $lef
 

@@ -96,7 +96,79 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 9,722 edges
      - not reached
      - not recorded
+   * - L6
+     - ``pcg_lane``
+     - placement
+     - one datapath per bank pair, lane 789.12 x 1,338.12 um
+     - -0.92
+     - -5.9
+     - -0.15
+     - not routed
+     - not routed
+     - not recorded
+   * - L7
+     - ``pcg_lane``
+     - global route
+     - lane 1,387.26 um tall, wires buffered by length; tree -0.09 / +0.02
+     - -0.05
+     - not recorded
+     - +0.02 after the tree
+     - 6,294 edges (R2)
+     - not reached
+     - not recorded
+   * - L8
+     - ``pcg_lane``
+     - global placement
+     - pair cells fenced into their strips
+     - stopped (GPL-0305)
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+   * - L9
+     - ``pcg_lane``
+     - global route
+     - strips of 16 rows, pair registers anchored; tree -0.35 / +0.02
+     - +0.03
+     - 0.0
+     - +0.02 after the tree
+     - 3,211 edges (R3)
+     - not reached
+     - 339,342
+   * - L10
+     - ``pcg_lane``
+     - global route
+     - banks upright, strips open to the north; tree -0.62
+     - -0.21
+     - -0.74
+     - +0.04 after the tree
+     - 38,039 edges (R4)
+     - not reached
+     - 349,063
+   * - L11
+     - ``pcg_lane``
+     - global route
+     - as L10 with the bank-pin ties anchored; tree -0.91
+     - -0.28
+     - -1.44
+     - +0.04 after the tree
+     - 15,432 edges (R5)
+     - not reached
+     - 347,574
+   * - T2
+     - ``nufenen_pcg``
+     - placement
+     - die from the lanes (3,369.60 x 2,106.00 um), lanes as clock-tree views of L9
+     - -0.10
+     - -0.10
+     - -0.72
+     - not routed
+     - not routed
+     - 134,039
 
 Synthesis S2 (``synth -noabc``, Q = 6) gives the cell counts: lane 16,612 without buffers and ties (19,404 with its 2,791 tie cells), top 2,638 (3,823). Hold at placement is with ideal clocks and is not judged before the clock tree.
 
-See ``lane_adders.rst`` for L1 to L4 and ``lane_repair.rst`` for L5 and ``lane_route.rst`` for C1 and R1.
+Synthesis S3, with one datapath per bank pair, gives the lane 18,731 cells without buffers and ties (21,713 with them) and 2,469 flops. L6 to L11 and T2 are on S3. The lanes of T1 and earlier runs had the outline 743.04 x 1,379.70 um.
+
+See ``lane_adders.rst`` for L1 to L4, ``lane_repair.rst`` for L5, ``lane_route.rst`` for C1 and R1, and ``lane_floorplan.rst`` for L6 to L11.

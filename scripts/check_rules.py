@@ -91,7 +91,7 @@ def special_shapes(net):
 def main():
     level = os.environ["LEVEL"]
     # RULES_DB points the check at another database than the routed one.
-    path = os.environ.get("RULES_DB", "build/%s/6_final.odb" % level)
+    path = os.environ.get("RULES_DB", "build/%s/9_final.odb" % level)
     settings = read_settings("flow/rules/manufacturing.tcl")
 
     tech = Tech()
