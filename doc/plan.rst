@@ -277,9 +277,9 @@ The lane pitch ``w + c`` must be a whole number of TopMetal1 strap pitches (46.0
 
 The height then follows from the placeable area at 47%. The rows are the lane inset by two sites at each side and one row at each end, and the four banks with their sliver rows block 4 x 704.83 x 139.86 = 394,312 um2. The scan netlist of the pair datapath gives the starting area, and the height is the nearest row count to 47%:
 
-- Standard cells of the lane at Q = 6: 288,936 um2 (21,713 cells, 18,731 without buffers and ties). Scan flops add 14.515 um2 to each of the 2,469 flops, so the starting area is 324,774 um2.
+- Standard cells of the lane at Q = 6: 288,592 um2 (21,759 cells, 18,777 without buffers and ties). Scan flops add 14.515 um2 to each of the 2,469 flops, so the starting area is 324,430 um2.
 - Placeable area at 47%: 691,000 um2.
-- 367 rows give ``h`` = 1,387.26 um, and 691,628 um2 of free rows, 47.0% (run L9).
+- 367 rows give ``h`` = 1,387.26 um, and 691,628 um2 of free rows, 46.9% (run L9).
 
 The outline is fixed at RTL freeze from the final netlist.
 

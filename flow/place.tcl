@@ -79,6 +79,11 @@ if {$level eq "pcg_lane"} {
             if {![in_pair [$inst getName] $prefixes] || ![regexp {^sg13g2_(s?dfrbpq|slgcp)_} $master]} {
                 continue
             }
+            # The index stage's op registers take the name of the pair's
+            # input, but they feed both pairs.
+            if {[regexp {u_pair\.op_} [$inst getName]]} {
+                continue
+            }
             set x $center
             if {[regexp {(capture_data|last_data|before_data|capture_weight|mismatch)\\\[(\d+)\\\]} [$inst getName] -> field bit]} {
                 set x [pin_x $lower "A_DOUT\[$bit\]"]

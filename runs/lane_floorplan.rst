@@ -1,7 +1,7 @@
 Lane floorplan for routing
 ==========================
 
-Run R1 showed that the lane could not route with one accumulate datapath for all four banks. Every bank's read and write data had to reach that datapath, and the banks block Metal1 to Metal4 while Metal5 runs across them, so every such net had to pass the 37 um column east of the banks. These runs changed the RTL and the floorplan to keep each pair's data inside the strip that its banks face. All are on the RTL with one datapath per pair of banks (``pcg_accumulate_pair``), 18,731 cells without buffers and ties, 2,469 flops.
+Run R1 showed that the lane could not route with one accumulate datapath for all four banks. Every bank's read and write data had to reach that datapath, and the banks block Metal1 to Metal4 while Metal5 runs across them, so every such net had to pass the 37 um column east of the banks. These runs changed the RTL and the floorplan to keep each pair's data inside the strip that its banks face. All are on the RTL with one datapath per pair of banks (``pcg_accumulate_pair``), 18,777 cells without buffers and ties, 2,469 flops.
 
 .. list-table::
    :header-rows: 1

@@ -169,6 +169,6 @@ One row per run that decided something. Slack is at the slow corner for setup an
 
 Synthesis S2 (``synth -noabc``, Q = 6) gives the cell counts: lane 16,612 without buffers and ties (19,404 with its 2,791 tie cells), top 2,638 (3,823). Hold at placement is with ideal clocks and is not judged before the clock tree.
 
-Synthesis S3, with one datapath per bank pair, gives the lane 18,731 cells without buffers and ties (21,713 with them) and 2,469 flops. L6 to L11 and T2 are on S3. The lanes of T1 and earlier runs had the outline 743.04 x 1,379.70 um.
+Synthesis S3, with one datapath per bank pair, gives the lane 18,777 cells without buffers and ties (21,759 with them) and 2,469 flops. L6 to L11 and T2 are on S3. The lanes of T1 and earlier runs had the outline 743.04 x 1,379.70 um.
 
 See ``lane_adders.rst`` for L1 to L4, ``lane_repair.rst`` for L5, ``lane_route.rst`` for C1 and R1, and ``lane_floorplan.rst`` for L6 to L11.
