@@ -41,6 +41,21 @@ Run R1 showed that the lane could not route with one accumulate datapath for all
      - -0.28
      - -0.91 / +0.04
      - 15,432 (R5)
+   * - L12
+     - L9 with the index stage's op registers left out of the anchors
+     - +0.03
+     - -0.09 / +0.04
+     - 2,654 (R6)
+   * - L13
+     - L12 with a buffer in the column for every net that leaves a strip
+     - -1.64
+     - -1.28 / +0.04
+     - 45,739 (R7)
+   * - L14
+     - L11 with the op registers left out of the anchors
+     - -0.38
+     - -1.82 / +0.04
+     - 19,142 (R8)
 
 L6 placed each pair's adder along its banks' 700 um of data pins, and the repair that removes chained rebuffers left weak gates driving the long carry wires (``o21ai_1`` into 0.085 pF, 0.70 ns). Buffering by wire length in L7 brought placement to -0.05 ns. R2 then overflowed on nets whose cells the placer had put in the wrong strip or above the top bank: the placer sees distance only, and the shortest path from a strip to the logic crosses a bank.
 
@@ -54,4 +69,12 @@ The placer counts every fixed cell of the lane, the banks too, against each regi
 
 L10 and L11 stood the banks upright so that both strips open on the logic to the north and no net has to cross a bank. The placer then put the ties of one pair's bit-mask pins in the other strip (R4), and with the ties anchored, shared logic and repair buffers still landed between the strips, so nets crossed the banks sideways on Metal5 and Metal4 (R5). Timing was worse too, so the floorplan of L9 stays.
 
-What remains is to keep the nets that join the strips on the column: a buffer in the column at each strip's height for every net that leaves a strip, or an op stream registered once per pair at the column end. Detailed routing, antenna repair, GDS and the rule check on a routed lane were not reached.
+In L9 the index stage's op registers, which yosys names after the pair's input ``op_word`` and so on, were anchored in the upper strip as if they were the pair's own. The lower pair's op stream then started in the upper strip. L12 leaves them free and is the best lane so far: 2,654 edges of overflow, of which the nets between the upper strip and the logic (71) and between the two strips (125) are the cause::
+
+   Metal2   62953   38231   60.73%   1 /  2 /  721
+   Metal4  113325   45818   40.43%   1 /  2 / 1342
+   Total   477805  161580   33.82%  10 /  7 / 2654
+
+L13 split every such net with a buffer in the column at the strip's height (318 at placement, 262 more in the clock tree stage). The detours cost 1.7 ns of slack, the repair after them added new crossing nets, and the column itself then overflowed (45,739 edges). L14 tried the upright banks again with the op registers free, and still overflowed on 19,142 edges with -1.82 ns after the tree. Both were dropped, and the lane stays at L12.
+
+What remains is to keep the nets that join the strips on the column with fewer and shorter detours: an op stream, read address and self-test command registered once per pair at the strip's east end, the drained word selected in the column, and global routing told of the detour instead of splitting nets by hand. Detailed routing, antenna repair, GDS and the rule check on a routed lane were not reached.

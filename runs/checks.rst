@@ -1,0 +1,49 @@
+Scan shift and four-state checks
+================================
+
+Two of the project's own checks run outside CI from ``make checks``. Neither has run on a routed netlist yet, since no level routes.
+
+Four-state reset simulation
+---------------------------
+
+``scripts/xstate.sh`` drives every input of the top to a known value, holds both resets from time zero, releases them and samples the control outputs on every falling edge of both clocks until 64 edges after ``drain_ready`` rises. It runs on the RTL and on the synthesized netlists of both levels with the kit's cell and memory models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outputs known (of 12)
+     - ``drain_ready`` rises
+     - Unknown at the end
+   * - RTL
+     - 12
+     - edge 261 after release
+     - ``drain_rdata`` (128 bits)
+   * - Netlist (S3)
+     - 12
+     - edge 261 after release
+     - ``drain_rdata`` (128 bits)
+
+The 12 outputs are ``spike_ready``, ``reg_ack``, ``reg_error``, ``drain_ready``, ``drain_rvalid``, ``drain_idle``, ``bist_done``, ``bist_fail`` and each lane's ``desc_credit``, ``drain_ready``, ``drain_rvalid`` and ``bist_fail``. ``drain_rdata`` comes from registers without reset that load only on a drain, and it is valid only with ``drain_rvalid``. The memories' ``BIST_WEN`` and ``BIST_REN`` pins are unknown after reset, because ``bist_write`` in ``pcg_bist_ctrl`` has no reset, while ``BIST_EN`` and ``BIST_MEN`` stay low. The check does not look at memory pins, and the kit's memory model ignores an unknown enable.
+
+The check was seen to fail on a copy of the RTL with ``reg_error`` moved out of its reset process (``FAIL rtl reg_error: X or Z in 407 of 407 samples``) and on a missing netlist, a truncated netlist, a netlist older than its sources and a missing simulator. It does not cover register accesses, self-test or drains after reset, and it has no delays.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift.py`` follows each chain in the netlist from ``scan_in`` to ``scan_out``, checks it against the chain file that the stitcher writes, and shifts zeros, a walking one, the chain number and an alternating pattern through every chain of a level in Icarus with the kit's cell models. Each flop gets 0.1 ns from clock to output by SDF, since the kit's models otherwise lose bits behind a clock tree, and the bench checks that the delay is in effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Chains
+     - Result
+   * - Lane, placed and with its clock tree (2,469 flops, L9 floorplan)
+     - 618, 617, 617, 617
+     - 4 of 4 pass
+   * - Top with that lane linked in (a top placed for this check only)
+     - 305, 305, 304 on ``core_clk``, 85 on ``mgmt_clk``, 16 lane chains
+     - 20 of 20 pass
+
+No measured length differed from a chain file. The check was seen to fail on a lane netlist with two ``scan_out`` pins swapped and one flop bypassed, on a top with crossed lane chains and a chain file that named the wrong clock, on a garbled chain file, on a missing netlist and on a time-out. Capture with ``scan_en`` low is not simulated, and the memories use the kit's behavioural models.

@@ -4,37 +4,38 @@ Nufenen-PCG is the procedural connectivity generator of a neuromorphic chip, in 
 
 ![Placed top level](runs/pictures/nufenen_pcg_place.png)
 
-The design is **not signed off**. It has been taken through placement at both levels. Clock trees, routing, GDS and a full `signoff` run are the next work.
+The design is **not signed off**. Both levels are placed, and the lane has a clock tree, but the lane does not yet route: its global route overflows between the bank strips (run L12). Routing, GDS and a full `signoff` run at both levels are the next work, and the RTL is not frozen.
 
 ## Targets
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, placed, slow corner, 5% OCV, 225 ps | worst slack no worse than -0.38 ns at placement (trial); 0 at sign-off | lane -0.22 ns (TNS -6.9 ns), top +0.46 ns | L5, T1 | 9c6505c, 65124ac |
-| Hold | met at the fast corner | not judged before the clock tree (lane -0.15 ns, top -0.72 ns with ideal clocks) | L5, T1 | 9c6505c, 65124ac |
-| Sustained rate | 3,800 synapses per 1,000 cycles | 3,976 | bench `workload` | 9c6505c |
-| Spike accepted to first accumulator write | 24 cycles | 22 | bench `latency` | 9c6505c |
-| Lane starting utilization | 47% | 47.8% | L5 | 9c6505c |
-| Plain channels between lanes | 60 um at most | 40.32 um | T1 | 65124ac |
-| Clock insertion delay | 5.1 ns at most | not measured, no clock tree yet | | |
-| Static IR drop | 2.5% per rail (1.5% lane, 1.0% top) | lane 0.57% VDD, 0.53% VSS, an estimate with default activity from the flow's own analysis, not sign-off | L5 | 9c6505c |
+| Setup, placed, slow corner, 5% OCV, 225 ps | worst slack no worse than -0.38 ns at placement (trial); 0 at sign-off | lane +0.03 ns, top -0.10 ns | L12, T2 | 4083d46, 817f16c |
+| Setup after the lane's clock tree | met at sign-off | lane -0.09 ns (TNS -0.09 ns) | L12 | 4083d46 |
+| Hold | met at the fast corner | lane +0.04 ns after its clock tree; top not judged before its tree (-0.72 ns with ideal clocks) | L12, T2 | 4083d46, 817f16c |
+| Sustained rate | 3,800 synapses per 1,000 cycles | 3,976 | bench `workload` | 523c82d |
+| Spike accepted to first accumulator write | 24 cycles | 22 | bench `latency` | 523c82d |
+| Lane starting utilization | 47% | 46.9% | L12 | 4083d46 |
+| Plain channels between lanes | 60 um at most | 40.32 um | T2 | 817f16c |
+| Clock insertion delay | 5.1 ns at most | lane 1.62 to 1.96 ns at its flops (slow corner); the top's tree is not built | L12 | 4083d46 |
+| Static IR drop | 2.5% per rail (1.5% lane, 1.0% top) | not measured on the current floorplan | | |
 | Rule check (three manufacturability rules) | zero violations | not run, nothing is routed | | |
-| Cells | estimates 16,000 a lane, 14,000 top | lane 16,612, top 2,638 (without buffers and ties, Q = 6) | S2 | 65124ac |
+| Cells | estimates 16,000 a lane, 14,000 top | lane 18,777, top 2,638 (without buffers and ties, Q = 6) | S3 | 4083d46 |
 
-The cell counts come from `build/LEVEL/1_synth_stat.txt`. The queue depth Q = 6 was set from the first synthesis, as the depth within 4 to 16 nearest 16,000 lane cells (Q = 5 gives 15,295, Q = 8 gives 18,361). The top holds only the tables' logic, the register port, the fetch and the self-test controller, so it comes out far below its estimate. Nothing was added to reach it.
+The cell counts come from `build/LEVEL/1_synth_stat.txt`. The queue depth Q = 6 was set from the first synthesis, as the depth within 4 to 16 nearest 16,000 lane cells (Q = 5 gave 15,295, Q = 8 gave 18,361). The lane has grown since, by shorter timing paths and by one accumulate datapath per pair of banks, and Q was left at 6. The top holds only the tables' logic, the register port, the fetch and the self-test controller, so it comes out far below its estimate. Nothing was added to reach either count.
 
 ## Layout
 
 | Level | Outline | Macros |
 |---|---|---|
-| `nufenen_pcg` | 3179.52 x 1990.26 um (1.6:1), keep-out 529.92 um square at the north-east corner | 1 x RM_IHPSG13_1P_256x32, 2 x RM_IHPSG13_1P_256x64, 4 x `pcg_lane` |
-| `pcg_lane` | 743.04 x 1379.70 um | 4 x RM_IHPSG13_2P_256x32 in back-to-back pairs |
+| `nufenen_pcg` | 3,369.60 x 2,106.00 um (1.6:1, 7.096 mm2), keep-out 561.60 um square at the north-east corner | 1 x RM_IHPSG13_1P_256x32, 2 x RM_IHPSG13_1P_256x64, 4 x `pcg_lane` |
+| `pcg_lane` | 789.12 x 1,387.26 um | 4 x RM_IHPSG13_2P_256x32 in back-to-back pairs, each pair facing a strip with its own accumulate datapath |
 
-The derivations are in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, and the design review in `doc/design_review.rst`. Runs and their records are in `runs/`.
+The derivations are in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, and the design review in `doc/design_review.rst`. Runs and their records are in `runs/`, with the placed pictures in `runs/pictures/`.
 
 ## Building and testing
 
-Tools the project needs: `signoff` (the installed sign-off command, which judges every check), Yosys with its built-in `read_slang`, OpenROAD, Verilator, KLayout's Python module for the pictures, and rumur for the model checks. The IHP SG13G2 kit is read from `$PDK_ROOT`.
+Tools the project needs: `signoff` (the installed sign-off command, which judges every check), Yosys with its built-in `read_slang`, OpenROAD, Verilator, Icarus Verilog 13, KLayout's Python module for the pictures and the GDS, and rumur for the model checks. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants` at both levels, the flow of `pcg_lane` through placement, `signoff run --early` on the placed lane and on the synthesized top, and `scripts/check_placed.tcl`, which holds the placed lane to the floorplan, scan and constraint targets.
 
@@ -42,19 +43,25 @@ The test command is `make ci`. It runs `signoff run --only lock,design,bench,mut
 |---|---|
 | `make synth` | synthesized netlists of both levels |
 | `make lane`, `make top` | both levels through placement, with a database after each stage |
+| `make build/LEVEL/6_cts.odb` and so on | clock tree, global route, detailed route and the final database of a level |
+| `make gds` | GDS of both levels |
+| `make signoff` | every level to GDS, `signoff run` at both levels, then `make checks` (outside CI) |
+| `make checks` | four-state reset simulation, scan shift through every chain, and the rule check on each routed database |
 | `make pictures` | placed layout pictures |
 | `make model` | the model checks of the accumulator ordering (rumur), outside CI |
 | `make ci` | the CI checks above |
+
+The top reads the lane through its abstract and timing views, which are written from the routed lane. Until the lane routes, `make top LANE_VIEW_STAGE=6_cts` places the top against the lane's clock-tree database, as run T2 did.
 
 `build/` may be a link to a cache folder. Each stage keeps a stamp of the hashes of its sources and is redone only when their content changes, so a fresh checkout over a kept build folder redoes nothing that is unchanged.
 
 ## Open items
 
-- The lane's global route overflows (9,722 edges, run R1 in `runs/lane_route.rst`): the banks block Metal1 to Metal4 and the 37.4 um column east of them carries 195 vertical nets on 136 tracks. The lane floorplan must change (a wider column, or fewer nets between the two interface strips) before routing, GDS and sign-off can go on.
-- The clock tree stage (`flow/cts.tcl`) gives 1.75 to 2.01 ns of insertion at the lane's flops and -0.37 ns setup, +0.03 ns hold after repair (run C1). It is not yet in the Makefile, and neither is `flow/route.tcl`, whose antenna and detailed-route half has never run.
-- Routing, antenna repair, fill, GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) are not built, and `make signoff` does not exist yet.
-- No full `signoff` run has been made at either level, so `signoff/pending` is not written yet. Besides the CI checks, only `crossings` has been run (top, on the placed database: 9 of 9 items pass).
-- The rule check on routed databases (`scripts/check_rules.py`) cannot run until the lane routes, so it counts as failing. The scan shift simulation is not written as a project script yet.
-- Mutant survivors that no port test can see on a good memory (self-test compare paths in a lane, a bank read enable that only adds unused reads, a saturation compare bit that cannot change its result, a free-slot search bit that the credits make unreachable) are left as survivors. A failing memory needs a planted fault case, which is not written.
-- The lane RTL was changed after the placed runs L5 and T1. The placed figures above are from the RTL before that change, and the new RTL has passed the bench and mutants but has not been placed in a recorded run.
-- The lane's starting utilization (47.8%) follows from an outline derived from an earlier netlist. The outline is fixed at RTL freeze.
+- The lane does not route. Its best global route (L12 in `runs/lane_floorplan.rst`) overflows on 2,654 edges, on about 200 nets that join the two bank strips to each other and to the logic. The banks block Metal1 to Metal4 and Metal5 runs across them, so those nets must pass the column east of the banks, and global routing does not take that detour. Upright banks and column feedthrough buffers were tried and routed worse. Detailed routing, antenna repair, fill, GDS and the hand-off views have therefore never run, although their stages (`flow/groute.tcl`, `flow/droute.tcl`, `flow/final.tcl`, `scripts/stream_gds.py`) are in the Makefile.
+- No full `signoff` run has been made at either level, so `signoff/pending` is not written and `make signoff` has not run. Besides the CI checks, only `crossings` has been run (top, on an earlier placed database: 9 of 9 items pass).
+- The top's clock tree and routing are not built, so the insertion delay from `core_clk` to the lanes' registers is not measured. The project scripts for flat timing across the hierarchy and for insertion delay are not written.
+- The rule check (`scripts/check_rules.py`) and the scan shift simulation have not run on a routed netlist. The four-state simulation passes on the RTL and the synthesized netlists (`runs/checks.rst`).
+- The top is placed against clock-tree views of the lane (L9), not routed ones, and its placement predates the last lane change (L12).
+- Mutant survivors that no port test can see on a good memory (self-test compare bits in a lane, a self-test address bit that only permutes the March order, a bank read enable that only adds unused reads, a saturation compare bit that cannot change its result, a free-slot search bit that the credits make unreachable) are left as survivors. A failing memory needs a planted fault case, which is not written.
+- The memories' `BIST_WEN` and `BIST_REN` pins are unknown after reset, because the self-test controller's write flag has no reset. The enables stay low, so no access follows, but the pins are not driven to a known value.
+- The lane's outline (789.12 x 1,387.26 um) follows from the current netlist and is fixed at RTL freeze.
