@@ -1,7 +1,7 @@
 Nufenen-PCG design review
 =========================
 
-The plan was reviewed before design work by reading the requirements and the plan alone and working concrete cases through them. Each finding below was shown with a failing case and changed the plan. A second reading of the plan against the requirements added S1 and S2. The last column names the bench run (``+test=NAME``), model check or flow run that covers the finding. A finding whose covering test does not pass yet is listed under open items in the README.
+The plan was reviewed before design work by reading the requirements and the plan alone and working concrete cases through them. Each finding below was shown with a failing case and changed the plan. A second reading of the plan against the requirements added S1 and S2. The change to one accumulate datapath per pair of banks, with the new lane and die outlines, was reviewed the same way and added D1 to D6. The last column names the bench run (``+test=NAME``), model check or flow run that covers the finding. A finding whose covering test does not pass yet is listed under open items in the README.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,33 @@ The plan was reviewed before design work by reading the requirements and the pla
      - The manager raises ``reg_req`` while only the core domain is in reset. After the release the core side waits for the request to fall and the manager waits for the acknowledge, so both hang. With a request synchronizer that resets to 0, a write cut by the reset with ``reg_req`` still high is first seen as low, then as a new rising request, and is executed although it should end with an error.
      - After a core reset the core side waits until its synchronizer holds a sample of ``reg_req`` taken after the release. A request that is then high, whenever it rose, is answered with ``reg_ack`` and ``reg_error`` and not executed, and the core side waits for it to fall.
      - ``core_reset``
+   * - D1
+     - serious
+     - The top's drain input register sits at the east edge, 2,534 um from lane 0's east side, and the drained word of lane 0 starts in a strip up to 690 um west of the column. Both the request and the returned word then cross the die in one cycle each, with no spare edge, and the east-edge registers are clocked 4.7 mm from the clock pin.
+     - The lane's pin sides are stated (drain and scan on the south edge below the column). The path budgets and the insertion delay of the east-edge registers are not yet derived together.
+     - Open: the top's placed timing (T2) includes these paths, but no routed run does
+   * - D2
+     - serious
+     - With pairs {0, 1} and {2, 3}, words 5 and 7 share row 1 and the bank position within their pairs. A pair that takes the shared op stream without its pair select turns "update 5, update 7" into 2 in word 7, and "update 5, drain 7" returns 1. The pipeline model has one pipeline and the bench had no such pair of words.
+     - The mapping is stated. Bench cases update words 5 and 7 back to back and drain either at every offset. The pipeline model is not yet rerun with two pipelines.
+     - ``hazard`` (populations 9 and 10); model open
+   * - D3
+     - minor
+     - Two more queue slots at the planned Q = 8 add about 15,000 um2 of scan flops, and the lane would start at 49.1%.
+     - The outline is stated to be derived at Q = 6, the depth the first synthesis set.
+     - Floorplan check in CI
+   * - D4
+     - minor
+     - If a pair's forwarding registers sat behind a clock gate enabled only by that pair's ops, a valid write of word 5 from before a self-test and clear could still match the first drain of word 5 after them and return the old sum.
+     - The valid bits advance on every edge from the free-running clock, which the plan now states.
+     - ``bist`` drains every word after the self-test, though not with the last word updated before it
+   * - D5
+     - minor
+     - The plan called the pairs back to back, but the two banks of a pair face each other across their strip. Only banks 1 and 2 stand back to back.
+     - Wording changed to face-to-face pairs, the pairs back to back.
+     - Documentation
+   * - D6
+     - minor
+     - 324,430 um2 at 47% is 690,300 um2 of placeable area, not 691,000.
+     - Corrected. The choice of 367 rows stands (46.9% against 47.1% for 366).
+     - Floorplan check in CI

@@ -54,7 +54,7 @@ Lane
    * - Index stage
      - Adds the gap to the slot's next word, drops steps past the end, frees slots, and drives the bank read address
    * - Accumulate
-     - Four 2-port 256x32 banks (``RM_IHPSG13_2P_256x32_c2_bm_bist``) in two pairs, read on port A, written on port B. Each pair has its own read-add-write datapath with two forwarding registers.
+     - Four 2-port 256x32 banks (``RM_IHPSG13_2P_256x32_c2_bm_bist``) in two pairs, read on port A, written on port B. Each pair has its own read-add-write datapath with two forwarding registers, whose valid bits advance on every edge, so no forwarding state outlives a gap in the pair's ops.
    * - Bank self-test
      - Applies the top's March commands to the banks and keeps a sticky fail flag
 
@@ -278,12 +278,12 @@ The lane pitch ``w + c`` must be a whole number of TopMetal1 strap pitches (46.0
 The height then follows from the placeable area at 47%. The rows are the lane inset by two sites at each side and one row at each end, and the four banks with their sliver rows block 4 x 704.83 x 139.86 = 394,312 um2. The scan netlist of the pair datapath gives the starting area, and the height is the nearest row count to 47%:
 
 - Standard cells of the lane at Q = 6: 288,592 um2 (21,759 cells, 18,777 without buffers and ties). Scan flops add 14.515 um2 to each of the 2,469 flops, so the starting area is 324,430 um2.
-- Placeable area at 47%: 691,000 um2.
+- Placeable area at 47%: 690,300 um2.
 - 367 rows give ``h`` = 1,387.26 um, and 691,628 um2 of free rows, 46.9% (run L9).
 
 The outline is fixed at RTL freeze from the final netlist.
 
-Inside the lane the banks stand flush with the west and south edges in back-to-back pairs (MX, R0, MX, R0 from the south). Their pins are on one long edge, so each pair faces a shared interface strip of 16 rows (60.5 um) that holds the pair's datapath. The pair's registers and clock gates are set in its strip before global placement, beside the data pins of their bit, so that the placer keeps the pair's logic there. The column joins the strips to the logic. The queue, issuer and generator fill the northern 0.70 mm, so the data flows south.
+Inside the lane the banks stand flush with the west and south edges in two face-to-face pairs (MX, R0, MX, R0 from the south), the pairs back to back. Banks 0 and 1 (word bit 1 clear) form the upper pair and banks 2 and 3 the lower pair, and word bit 0 picks the bank within a pair. Their pins are on one long edge, so each pair faces a shared interface strip of 16 rows (60.5 um) that holds the pair's datapath. The pair's registers and clock gates are set in its strip before global placement, beside the data pins of their bit, so that the placer keeps the pair's logic there. The column joins the strips to the logic. The queue, issuer and generator fill the northern 0.70 mm, so the data flows south. The descriptor, self-test, clock, reset and lane number pins lie in the western 0.2 mm of the north edge, and the drain and scan pins on the south edge below the column. The outline is derived at the queue depth Q = 6 that the first synthesis set.
 
 Die
 ~~~

@@ -56,6 +56,11 @@ Run R1 showed that the lane could not route with one accumulate datapath for all
      - -0.38
      - -1.82 / +0.04
      - 19,142 (R8)
+   * - L15
+     - L12 with the pair registers that take outside signals, and the registers that feed both pairs, anchored in the column
+     - -0.10
+     - -0.29 / +0.03
+     - 2,562 (R9)
 
 L6 placed each pair's adder along its banks' 700 um of data pins, and the repair that removes chained rebuffers left weak gates driving the long carry wires (``o21ai_1`` into 0.085 pF, 0.70 ns). Buffering by wire length in L7 brought placement to -0.05 ns. R2 then overflowed on nets whose cells the placer had put in the wrong strip or above the top bank: the placer sees distance only, and the shortest path from a strip to the logic crosses a bank.
 
@@ -75,6 +80,6 @@ In L9 the index stage's op registers, which yosys names after the pair's input `
    Metal4  113325   45818   40.43%   1 /  2 / 1342
    Total   477805  161580   33.82%  10 /  7 / 2654
 
-L13 split every such net with a buffer in the column at the strip's height (318 at placement, 262 more in the clock tree stage). The detours cost 1.7 ns of slack, the repair after them added new crossing nets, and the column itself then overflowed (45,739 edges). L14 tried the upright banks again with the op registers free, and still overflowed on 19,142 edges with -1.82 ns after the tree. Both were dropped, and the lane stays at L12.
+L13 split every such net with a buffer in the column at the strip's height (318 at placement, 262 more in the clock tree stage). The detours cost 1.7 ns of slack, the repair after them added new crossing nets, and the column itself then overflowed (45,739 edges). L14 tried the upright banks again with the op registers free, and still overflowed on 19,142 edges with -1.82 ns after the tree. Both were dropped. L15 moved the registers whose wires leave a strip into the column, which gained little (2,562 edges) for 0.2 ns of slack: the buffer trees that repair builds on shared nets (the self-test background, the compare strobes, the read address) still put buffers in one strip that drive the other. The lane stays at L12.
 
 What remains is to keep the nets that join the strips on the column with fewer and shorter detours: an op stream, read address and self-test command registered once per pair at the strip's east end, the drained word selected in the column, and global routing told of the detour instead of splitting nets by hand. Detailed routing, antenna repair, GDS and the rule check on a routed lane were not reached.

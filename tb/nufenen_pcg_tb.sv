@@ -1616,6 +1616,15 @@ module nufenen_pcg_tb;
     set_descriptor(33, 16, 4, 0, 32, 0, noise());
     set_population(8, 32, 2);
 
+    // populations 9 and 10 update words 5 and 7, the same row and bank position in the two bank pairs
+    set_descriptor(34, 20, 4, 0, 1, 0, noise());
+    set_descriptor(35, 28, 4, 0, 2, 0, noise());
+    set_descriptor(36, 20, 4, 0, 4, 0, noise());
+    set_population(9, 34, 3);
+    set_descriptor(37, 28, 4, 0, 8, 0, noise());
+    set_descriptor(38, 20, 4, 0, 16, 0, noise());
+    set_population(10, 37, 2);
+
     // populations for the skid register, every bit of the field both set and clear
     foreach (skid_pops[i]) begin
       set_descriptor(60 + 2 * i, 37 * i, 300, 16'h0100, 11 + i, 16'h0040, noise());
@@ -1674,6 +1683,31 @@ module nufenen_pcg_tb;
       push_drain(4, 0);
       push_drain(5, 0);
       push_spike(spike_word(offset % 2 == 0 ? 7 : 8, offset), 0);
+      wait_quiet(2000);
+      for (int a = 3; a <= 7; a++) begin
+        push_drain(a, 0);
+      end
+      wait_drains(200);
+      drain_log_enable = 1'b0;
+      trace_enable = 1'b0;
+      if (drain_log[0].accept != last_accept_edge + offset) begin
+        fail($sformatf("bench: racing drain not accepted %0d edges after the spike", offset));
+      end
+      check_prefixes();
+      check_balance();
+    end
+
+    // a drain of word 7 or 5 at every offset across the updates of populations 9 and 10
+    for (int offset = 1; offset <= 24; offset++) begin
+      trace_enable = 1'b1;
+      trace_target.delete();
+      trace_weight.delete();
+      drain_log.delete();
+      drain_log_enable = 1'b1;
+      push_drain_after_spike(offset % 4 < 2 ? 7 : 5, offset);
+      push_drain(5, 0);
+      push_drain(7, 0);
+      push_spike(spike_word(offset % 2 == 0 ? 9 : 10, offset), 0);
       wait_quiet(2000);
       for (int a = 3; a <= 7; a++) begin
         push_drain(a, 0);
