@@ -2,6 +2,8 @@
 # before it and writes its own, so a run restarts from the stage that changed.
 
 THREADS ?= 4
+ALLOW_CONGESTION ?= 0
+DROUTE_ITERATIONS ?= 64
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS := yosys -q
 PYTHON_EXE ?= python3
@@ -93,11 +95,13 @@ build/%/5_place.odb: build/%/4_pdn.odb $(STAMPS)/place_%
 build/%/6_cts.odb: build/%/5_place.odb $(STAMPS)/cts_%
 	LEVEL=$* $(OPENROAD) -log $(@D)/6_cts.log flow/cts.tcl
 
+# ALLOW_CONGESTION=1 and DROUTE_ITERATIONS take a congested level on to GDS
+# for a first sign-off run.
 build/%/7_groute.odb: build/%/6_cts.odb $(STAMPS)/groute_%
-	LEVEL=$* $(OPENROAD) -log $(@D)/7_groute.log flow/groute.tcl
+	LEVEL=$* ALLOW_CONGESTION=$(ALLOW_CONGESTION) $(OPENROAD) -log $(@D)/7_groute.log flow/groute.tcl
 
 build/%/8_droute.odb: build/%/7_groute.odb $(STAMPS)/droute_%
-	LEVEL=$* $(OPENROAD) -log $(@D)/8_droute.log flow/droute.tcl
+	LEVEL=$* DROUTE_ITERATIONS=$(DROUTE_ITERATIONS) $(OPENROAD) -log $(@D)/8_droute.log flow/droute.tcl
 
 build/%/9_final.odb: build/%/8_droute.odb $(STAMPS)/final_%
 	LEVEL=$* $(OPENROAD) -log $(@D)/9_final.log flow/final.tcl

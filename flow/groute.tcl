@@ -41,9 +41,16 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# An overflow stops the run here, with the congestion report for the cause.
+# An overflow stops the run here, with the congestion report for the cause,
+# unless ALLOW_CONGESTION is set for a first pass that is meant to reach GDS
+# and sign-off with its faults.
 set start [clock seconds]
-global_route -congestion_iterations 30 -congestion_report_file build/$level/7_congestion.rpt -verbose
+set congestion_args {}
+if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION) eq "1"} {
+    set congestion_args -allow_congestion
+}
+global_route -congestion_iterations 30 -congestion_report_file build/$level/7_congestion.rpt -verbose \
+    {*}$congestion_args
 puts "route: global route took [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_corners "route: global route"

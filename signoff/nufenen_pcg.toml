@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/nufenen_pcg/1_synth.v"
-odb = "build/nufenen_pcg/6_final.odb"
-gds = "build/nufenen_pcg/6_final.gds"
+odb = "build/nufenen_pcg/9_final.odb"
+gds = "build/nufenen_pcg/9_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -19,7 +19,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "pcg_lane"
 lef = "build/pcg_lane/pcg_lane.lef"
-gds = "build/pcg_lane/6_final.gds"
+gds = "build/pcg_lane/9_final.gds"
 lib = { slow = "build/pcg_lane/pcg_lane_slow.lib", typical = "build/pcg_lane/pcg_lane_typ.lib", fast = "build/pcg_lane/pcg_lane_fast.lib" }
 
 [[mode]]

@@ -3,8 +3,8 @@ design = "designs/pcg_lane.json"
 
 [files]
 synth = "build/pcg_lane/1_synth.v"
-odb = "build/pcg_lane/6_final.odb"
-gds = "build/pcg_lane/6_final.gds"
+odb = "build/pcg_lane/9_final.odb"
+gds = "build/pcg_lane/9_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
