@@ -11,15 +11,13 @@ set block [ord::get_db_block]
 set signal_layers [[odb::dbStringProperty_find $block flow_signal_layers] getValue]
 set clock_layers [[odb::dbStringProperty_find $block flow_clock_layers] getValue]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set top_layer [lindex [split $signal_layers -] end]
 
 # DETAILED ROUTE
 # A first pass over a congested global route stops early, since its
 # violations cannot all be repaired.
 set iterations [expr {[info exists ::env(DROUTE_ITERATIONS)] ? $::env(DROUTE_ITERATIONS) : 64}]
 set start [clock seconds]
-detailed_route -output_drc build/$level/8_droute_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
-    -droute_end_iter $iterations -verbose 1
+detailed_route -output_drc build/$level/8_droute_drc.rpt -droute_end_iter $iterations -verbose 1
 puts "route: detailed route took [expr {[clock seconds] - $start}] s"
 
 # REPORTS

@@ -56,8 +56,12 @@ estimate_parasitics -global_routing
 report_corners "route: global route"
 
 # ANTENNAS
+# A first pass over a congested route skips the repair, whose incremental
+# routing of a congested level takes tens of minutes a round.
 set stage_start [clock seconds]
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+if {$congestion_args eq {}} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+}
 check_placement
 check_antennas -report_file build/$level/7_antenna_global.rpt
 puts "route: antenna repair took [expr {[clock seconds] - $stage_start}] s"
