@@ -64,19 +64,32 @@ estimate_parasitics -placement
 # The builder balances each bank's gated net with two buffers, which only
 # delay the bank behind its gate. They are taken out first, so that the gate
 # itself can stay later in the tree and keep its enable path.
+#
+# Every other load on the removed buffers' nets, such as the buffer that
+# feeds the bank's self-test clock pin, moves to the gate's net as well.
 set bank_buffers {}
 foreach bank_pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
+    set chain {}
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $bank_pin] -filter "direction == output"]]
     while {[get_property $driver ref_name] ne "sg13g2_slgcp_1"} {
-        lappend bank_buffers $driver
+        lappend chain [sta::sta_to_db_inst $driver]
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
             [get_pins -of_objects $driver -filter "direction == input"]] -filter "direction == output"]]
     }
     set gate_net [sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $driver]/GCLK]]]
-    foreach load [get_pins -of_objects [get_nets -of_objects $bank_pin] -filter "direction == input"] {
-        set iterm [sta::sta_to_db_pin $load]
-        $iterm disconnect
-        $iterm connect $gate_net
+    foreach inst $chain {
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach iterm [[$output getNet] getITerms] {
+                if {$iterm ne $output && [lsearch -exact $chain [$iterm getInst]] < 0} {
+                    $iterm disconnect
+                    $iterm connect $gate_net
+                }
+            }
+        }
+        lappend bank_buffers [get_cells [$inst getName]]
     }
 }
 foreach buffer [lsort -unique $bank_buffers] {
