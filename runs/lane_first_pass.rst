@@ -47,4 +47,31 @@ Detailed routing went from 10,431 violations in its first round to 1,796 and the
 
 Figures from F1: cell area 379,380 um2, utilization 70.4% by sign-off's count (banks included), wire 1,164 mm, power 29.5 mW in the workload, static IR drop 0.23% (2.7 mV) with ideal supplies at the TopMetal1 pins, clock latency 1.88 ns.
 
-The clock tree stage now moves every load of a removed buffer's net to the gate, so the self-test clocks stay driven. That fix has not yet been through sign-off. The project's rule check on the F1 database found 620 stretches of clock trunk below Metal4 (pin access stubs on Metal2 and Metal3), 42 wires on reserved Metal4 tracks and no padding fault. The scan shift simulation passed all four chains of the F1 netlist (618, 617, 617 and 617 flops) in 137 s.
+The clock tree stage now moves every load of a removed buffer's net to the gate, so the self-test clocks stay driven. Run F2 repeated F1 with that fix (commit 4a095a7) and the same routing settings. Structure, equivalence, RTL, gate-level simulation and constrained then passed, since the unconstrained endpoints had been the pins behind the undriven clocks. The rest stayed open with figures close to F1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F1
+     - F2
+   * - Router markers after three rounds (router / sign-off's check)
+     - 1,526 / 1,703
+     - 1,596 / 1,790
+   * - DRC markers
+     - 255
+     - 282
+   * - Setup / hold after routing (ns)
+     - -2.00 / -0.08
+     - -1.95 / -0.06
+   * - Shorts in the wire trace / in LVS
+     - 150 / 16
+     - 140 / 9
+   * - Antenna nets
+     - 23
+     - 25
+   * - Rule check: clock stubs / reserved tracks
+     - 620 / 42
+     - 631 / 46
+
+F2 is the run that ``runs/signoff.csv`` records. The project's rule check on the F1 database found 620 stretches of clock trunk below Metal4 (pin access stubs on Metal2 and Metal3), 42 wires on reserved Metal4 tracks and no padding fault. The scan shift simulation passed all four chains of the F1 netlist (618, 617, 617 and 617 flops) in 137 s.

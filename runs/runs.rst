@@ -206,6 +206,16 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 2,654 edges
      - 1,526 router markers; DRC 255
      - 379,380
+   * - F2
+     - ``pcg_lane``
+     - GDS and sign-off
+     - F1 with the bank self-test clocks kept driven in the clock tree stage
+     - -1.95 (routed)
+     - -115.8
+     - -0.06
+     - 2,654 edges
+     - 1,596 router markers
+     - not recorded
    * - T2
      - ``nufenen_pcg``
      - placement
@@ -221,4 +231,4 @@ Synthesis S2 (``synth -noabc``, Q = 6) gives the cell counts: lane 16,612 withou
 
 Synthesis S3, with one datapath per bank pair, gives the lane 18,777 cells without buffers and ties (21,759 with them) and 2,469 flops. L6 to L15 and T2 are on S3. The lanes of T1 and earlier runs had the outline 743.04 x 1,379.70 um.
 
-See ``lane_adders.rst`` for L1 to L4, ``lane_repair.rst`` for L5, ``lane_route.rst`` for C1 and R1, and ``lane_floorplan.rst`` for L6 to L15. ``lane_first_pass.rst`` has F1, and ``checks.rst`` the scan shift and four-state checks.
+See ``lane_adders.rst`` for L1 to L4, ``lane_repair.rst`` for L5, ``lane_route.rst`` for C1 and R1, and ``lane_floorplan.rst`` for L6 to L15. ``lane_first_pass.rst`` has F1 and F2, and ``checks.rst`` the scan shift and four-state checks.

@@ -1673,54 +1673,10 @@ module nufenen_pcg_tb;
     end
 
     // a drain of word 5 or 4 at every offset across the updates of populations 7 and 8
-    for (int offset = 1; offset <= 30; offset++) begin
-      trace_enable = 1'b1;
-      trace_target.delete();
-      trace_weight.delete();
-      drain_log.delete();
-      drain_log_enable = 1'b1;
-      push_drain_after_spike(offset % 4 < 2 ? 5 : 4, offset);
-      push_drain(4, 0);
-      push_drain(5, 0);
-      push_spike(spike_word(offset % 2 == 0 ? 7 : 8, offset), 0);
-      wait_quiet(2000);
-      for (int a = 3; a <= 7; a++) begin
-        push_drain(a, 0);
-      end
-      wait_drains(200);
-      drain_log_enable = 1'b0;
-      trace_enable = 1'b0;
-      if (drain_log[0].accept != last_accept_edge + offset) begin
-        fail($sformatf("bench: racing drain not accepted %0d edges after the spike", offset));
-      end
-      check_prefixes();
-      check_balance();
-    end
+    race_word_drains(30, 5, 4, 7, 8);
 
     // a drain of word 7 or 5 at every offset across the updates of populations 9 and 10
-    for (int offset = 1; offset <= 24; offset++) begin
-      trace_enable = 1'b1;
-      trace_target.delete();
-      trace_weight.delete();
-      drain_log.delete();
-      drain_log_enable = 1'b1;
-      push_drain_after_spike(offset % 4 < 2 ? 7 : 5, offset);
-      push_drain(5, 0);
-      push_drain(7, 0);
-      push_spike(spike_word(offset % 2 == 0 ? 9 : 10, offset), 0);
-      wait_quiet(2000);
-      for (int a = 3; a <= 7; a++) begin
-        push_drain(a, 0);
-      end
-      wait_drains(200);
-      drain_log_enable = 1'b0;
-      trace_enable = 1'b0;
-      if (drain_log[0].accept != last_accept_edge + offset) begin
-        fail($sformatf("bench: racing drain not accepted %0d edges after the spike", offset));
-      end
-      check_prefixes();
-      check_balance();
-    end
+    race_word_drains(24, 7, 5, 9, 10);
 
     // back-to-back spikes, so that every population passes through the skid register
     for (int round = 0; round < 2; round++) begin
@@ -1825,6 +1781,35 @@ module nufenen_pcg_tb;
     set_descriptor(descriptor, 0, 4 * hit + lane + (past_end ? 0 : 1), skip_const, mean, 0,
                    seed_for_key(key, population, 8'(descriptor), neuron));
   endfunction
+
+  // A drain of the first word for the first two offsets in four, else of
+  // the second, races the updates of the two populations in turn.
+  task automatic race_word_drains(input int offsets, input int first_word, input int second_word,
+                                  input int even_population, input int odd_population);
+    for (int offset = 1; offset <= offsets; offset++) begin
+      trace_enable = 1'b1;
+      trace_target.delete();
+      trace_weight.delete();
+      drain_log.delete();
+      drain_log_enable = 1'b1;
+      push_drain_after_spike(offset % 4 < 2 ? first_word : second_word, offset);
+      push_drain(second_word, 0);
+      push_drain(first_word, 0);
+      push_spike(spike_word(offset % 2 == 0 ? even_population : odd_population, offset), 0);
+      wait_quiet(2000);
+      for (int a = 3; a <= 7; a++) begin
+        push_drain(a, 0);
+      end
+      wait_drains(200);
+      drain_log_enable = 1'b0;
+      trace_enable = 1'b0;
+      if (drain_log[0].accept != last_accept_edge + offset) begin
+        fail($sformatf("bench: racing drain not accepted %0d edges after the spike", offset));
+      end
+      check_prefixes();
+      check_balance();
+    end
+  endtask
 
   task automatic test_geometry();
     longint lone_edges [2];
