@@ -1,7 +1,7 @@
 Scan shift and four-state checks
 ================================
 
-Two of the project's own checks run outside CI from ``make checks``. Neither has run on a routed netlist yet, since no level routes.
+Two of the project's own checks run outside CI from ``make checks``. Only the scan shift has run on a routed netlist, the lane's of run F1, since the top does not route.
 
 Four-state reset simulation
 ---------------------------
@@ -42,7 +42,10 @@ Scan shift simulation
    * - Lane, placed and with its clock tree (2,469 flops, L9 floorplan)
      - 618, 617, 617, 617
      - 4 of 4 pass
-   * - Top with that lane linked in (a top placed for this check only)
+   * - Lane, routed (F1)
+     - 618, 617, 617, 617
+     - 4 of 4 pass, 137 s
+   * - Top with the placed lane linked in (a top placed for this check only)
      - 305, 305, 304 on ``core_clk``, 85 on ``mgmt_clk``, 16 lane chains
      - 20 of 20 pass
 
