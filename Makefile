@@ -155,13 +155,24 @@ clean:
 # Every level to GDS, the sign-off command at each, and the project's own
 # checks: the four-state reset simulation, the scan shift through every
 # chain and the rule check on each routed database.
-.PHONY: signoff checks xstate scan-shift rules
+.PHONY: signoff checks xstate scan-shift rules flat-timing insertion-delay
 signoff: gds build/pcg_lane/pcg_lane.lef
 	signoff run -j $(THREADS) signoff/pcg_lane.toml --out build/signoff/pcg_lane
 	signoff run -j $(THREADS) signoff/nufenen_pcg.toml --out build/signoff/nufenen_pcg
 	$(MAKE) --no-print-directory -k checks
 
-checks: xstate scan-shift rules
+checks: xstate scan-shift rules flat-timing insertion-delay
+
+# Timing across the hierarchy, from both levels' final netlists and
+# parasitics as the sign-off runs left them, one session a mode and corner.
+FLAT_RUNS := func_slow func_fast bist_slow bist_fast shift_slow shift_fast
+flat-timing:
+	@failed=0; for run in $(FLAT_RUNS); do \
+	    MODE=$${run%_*} CORNER=$${run#*_} sta -no_splash -exit scripts/flat_timing.tcl || failed=1; \
+	done; test $$failed -eq 0
+
+insertion-delay:
+	MODE=func CORNER=slow sta -no_splash -exit scripts/insertion_delay.tcl
 
 xstate: build/pcg_lane/1_synth.v build/nufenen_pcg/1_synth.v
 	scripts/xstate.sh

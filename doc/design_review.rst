@@ -1,7 +1,7 @@
 Nufenen-PCG design review
 =========================
 
-The plan was reviewed before design work by reading the requirements and the plan alone and working concrete cases through them. Each finding below was shown with a failing case and changed the plan. A second reading of the plan against the requirements added S1 and S2. The change to one accumulate datapath per pair of banks, with the new lane and die outlines, was reviewed the same way and added D1 to D6. The last column names the bench run (``+test=NAME``), model check or flow run that covers the finding. A finding whose covering test does not pass yet is listed under open items in the README.
+The plan was reviewed before design work by reading the requirements and the plan alone and working concrete cases through them. Each finding below was shown with a failing case and changed the plan. A second reading of the plan against the requirements added S1 and S2. The change to one accumulate datapath per pair of banks, with the new lane and die outlines, was reviewed the same way and added D1 to D6. The lane floorplan with upright banks in two columns, its outlines and its grid links were reviewed the same way and added D7 to D9. The last column names the bench run (``+test=NAME``), model check or flow run that covers the finding. A finding whose covering test does not pass yet is listed under open items in the README.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,19 @@ The plan was reviewed before design work by reading the requirements and the pla
      - 324,430 um2 at 47% is 690,300 um2 of placeable area, not 691,000.
      - Corrected. The choice of 367 rows stands (46.9% against 47.1% for 366).
      - Floorplan check in CI
+   * - D7
+     - serious
+     - The turned banks' Metal4 supply stripes are 4.42 um tall and alternate VDD and VSS every 8.84 um, and every strap over a bank column drops a via stack on each stripe of its own net. A VDD link at y = 75.6 um (75.0 to 76.2 um) crosses the VSS stripe at 71.805 to 76.225 um of the south-west bank at every VSS strap over the column, which shorts the nets. No fixed link pitch clears every column.
+     - Each link is placed by search. It moves by whole rows, up to four, until it clears the other net's Metal5 by 0.3 um over the whole width, and the plan states the rule.
+     - Grid check in CI on the placed lane; routing, DRC and LVS at sign-off
+   * - D8
+     - minor
+     - The stated stack height of 1,411.44 um holds whether the 2 um halo lies between the two banks of a column or above the north one. In the second reading the banks abut end to end, and the Metal3 word lines that reach their short edges short two macros.
+     - The banks stand at y = 3.78 and 708.61 um with the halo between them, as the plan now states.
+     - Floorplan check in CI; DRC and LVS at sign-off
+   * - D9
+     - minor
+     - The plan put all of the top's logic in the band, while the drain pins sit at the south end of the east edge, at least 1.4 mm of wire from the band. With an estimated 2.1 ns of clock latency, 0.42 ns of clock-to-output and 5% OCV, the drain outputs keep under 0.2 ns of their 3.525 ns.
+     - The south strip below the lanes holds rows, and the drain front end stands there beside the drain pins, as the plan now states.
+     - The top's routed timing at sign-off
+

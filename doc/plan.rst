@@ -271,19 +271,19 @@ Lane outline
 
 The lane's starting utilization is its synthesized standard-cell area, with scan flops in, over its placeable area, which is the lane's rows less the banks and the rows they cut. The target is 47%. The sign-off utilization figure counts the banks too and reads higher.
 
-The lane's width is set by the banks and by the column east of them. The banks are 702.83 um wide and block Metal1 to Metal4, and Metal5 runs across them, so every vertical net between the two interface strips and the logic at the north passes that column. Each pair of banks therefore has its own accumulate datapath in its strip, bit-sliced along the banks' data pins, and only the op stream, the read address, the clear walk, the self-test commands and the drained word cross between strips. With the first netlist, whose single datapath served all four banks, 195 nets met 136 free tracks in a 37 um column (run R1).
+The banks set the lane's shape. They are 702.83 x 136.97 um, block Metal1 to Metal4, and have all their pins on one long edge. No vertical wire can cross a bank, and Metal5 is the only layer over one. The banks therefore stand upright (turned by 90 degrees) in two columns against the west and east edges, and every pin faces one logic region between the columns, so no net has to pass a bank.
 
-The lane pitch ``w + c`` must be a whole number of TopMetal1 strap pitches (46.08 um, 24 reserved-track pitches of 1.92 um), so that straps and reserved tracks line up in every lane. A pitch of 18 straps (829.44 um) with channels of 40.32 um gives ``w`` = 789.12 um and a column of 83.04 um, about 170 Metal2 tracks and 130 free Metal4 tracks.
+The two banks of a pair face each other across the logic region at the same height: banks 0 and 1 (word bit 1 clear) in the south half and banks 2 and 3 in the north half, with word bit 0 picking the west or the east bank. The west column is turned R90 and the east column MXR90, so each data bit of a pair has its two pins at one height, and each bit of the pair's read-add-write datapath runs straight across the region between them.
 
-The height then follows from the placeable area at 47%. The rows are the lane inset by two sites at each side and one row at each end, and the four banks with their sliver rows block 4 x 704.83 x 139.86 = 394,312 um2. The scan netlist of the pair datapath gives the starting area, and the height is the nearest row count to 47%:
+The height follows from the banks. Each column holds two banks at y = 3.78 and 708.61 um, with a 2 um halo between them, since the banks' Metal3 word lines reach their short edges. The north bank ends at 1,411.44 um, and 375 rows give ``h`` = 1,417.50 um. The width gives the scan netlist's cells 47% of the free rows, which lie in the logic region between the two columns and their halos:
 
 - Standard cells of the lane at Q = 6: 288,592 um2 (21,759 cells, 18,777 without buffers and ties). Scan flops add 14.515 um2 to each of the 2,469 flops, so the starting area is 324,430 um2.
-- Placeable area at 47%: 690,300 um2.
-- 367 rows give ``h`` = 1,387.26 um, and 691,628 um2 of free rows, 46.9% (run L9).
+- Placeable area at 47%: 690,300 um2. The rows are 1,409.94 um tall, so the region is 489.6 um wide.
+- Two columns of 0.96 + 136.97 + 2.0 um and the region give ``w`` = 769.92 um on the site grid, with 690,307 um2 of free rows, 47.0% (run L20).
 
-The outline is fixed at RTL freeze from the final netlist.
+The lane pitch ``w + c`` must be a whole number of TopMetal1 strap pitches (46.08 um, 24 reserved-track pitches of 1.92 um), so that straps and reserved tracks line up in every lane. A pitch of 18 straps (829.44 um) leaves channels of ``c`` = 59.52 um.
 
-Inside the lane the banks stand flush with the west and south edges in two face-to-face pairs (MX, R0, MX, R0 from the south), the pairs back to back. Banks 0 and 1 (word bit 1 clear) form the upper pair and banks 2 and 3 the lower pair, and word bit 0 picks the bank within a pair. Their pins are on one long edge, so each pair faces a shared interface strip of 16 rows (60.5 um) that holds the pair's datapath. The pair's registers and clock gates are set in its strip before global placement, beside the data pins of their bit, so that the placer keeps the pair's logic there. The column joins the strips to the logic. The queue, issuer and generator fill the northern 0.70 mm, so the data flows south. The descriptor, self-test, clock, reset and lane number pins lie in the western 0.2 mm of the north edge, and the drain and scan pins on the south edge below the column. The outline is derived at the queue depth Q = 6 that the first synthesis set.
+The descriptor, self-test, clock, reset and lane number pins lie on the north edge over the logic region, and the drain and scan pins on the south edge. The generator, queue and issuer sit in the north of the region and the accumulate datapaths along the banks. Each constant pin of a bank has its own tie cell, set beside the pin for global placement. The outline is derived at the queue depth Q = 6 that the first synthesis set and is fixed at RTL freeze from the final netlist.
 
 Die
 ~~~
@@ -292,10 +292,10 @@ The die is as wide as four lanes, three channels and a margin of one strap pitch
 
 .. code-block:: text
 
-   W = 4 w + 3 c + 2 x 46.08 = 3,369.60 um
-   H = W / 1.6 = 2,106.00 um
-   keep-out = W / 6 = 561.60 um
-   band = H - 80.64 - h = 638.10 um
+   W = 4 w + 3 c + 2 x 46.08 = 3,350.40 um
+   H = W / 1.6 = 2,094.00 um
+   keep-out = W / 6 = 558.40 um
+   band = H - 80.64 - h = 595.86 um
 
 .. list-table::
    :header-rows: 1
@@ -303,30 +303,30 @@ The die is as wide as four lanes, three channels and a margin of one strap pitch
    * - Item
      - Size
    * - Die
-     - 3,369.60 x 2,106.00 um (1.6:1), 7.096 mm2
+     - 3,350.40 x 2,094.00 um (1.6:1), 7.016 mm2
    * - Keep-out
-     - 561.60 um square at the north-east corner
+     - 558.40 um square at the north-east corner
    * - Band
-     - 638.10 um tall, the full width below the keep-out and west of it above
+     - 595.86 um tall, the full width below the keep-out and west of it above
    * - Lanes
-     - 789.12 x 1,387.26 um, at x = 46.08 + 829.44 k and y = 80.64
+     - 769.92 x 1,417.50 um, at x = 46.08 + 829.44 k and y = 80.64
    * - Channels
-     - 40.32 um, no cells
+     - 59.52 um, no cells
    * - South strip
      - 80.64 um
 
-The keep-out for the process monitor and its ESD clamp is blocked for placement and every routing layer. The band holds the three tables against the north edge with their pins facing south (population table, then the two descriptor halves) and the top's own logic. Spike, register port, clocks and resets enter on the west edge within the band. The drain pins sit on the east edge at its south end, below the keep-out, and scan and self-test pins on the south edge.
+The keep-out for the process monitor and its ESD clamp is blocked for placement and every routing layer. The south strip below the lanes holds rows, so the drain front end stands there beside the drain pins at the east end, and the self-test and scan pins' first cells beside theirs. The band holds the three tables against the north edge with their pins facing south (population table, then the two descriptor halves) and the top's own logic. Spike, register port, clocks and resets enter on the west edge within the band. The drain pins sit on the east edge at its south end, below the keep-out, and scan and self-test pins on the south edge.
 
-Each lane takes the descriptor and self-test buses, its clock, its reset and its number in the western 0.2 mm of its north edge. Every lane can reach that window from the band, including the one under the keep-out.
+Each lane takes the descriptor and self-test buses, its clock, its reset and its number on its north edge between the bank columns. Every lane can reach that window from the band, including the one under the keep-out. Each lane input, and each gate of the top that a lane output drives, has an antenna diode beside it, since the lane's abstract carries no antenna areas.
 
 Tracks follow the technology LEF: Metal2 and Metal4 at 0.48 um in x, Metal1, Metal3 and Metal5 at 0.42 um in y. Lane origins lie on multiples of the strap pitch, which is itself a multiple of four Metal4 pitches, so that reserved tracks and supply straps line up across the levels.
 
 Power grid
 ----------
 
-Metal1 and Metal5 are both horizontal, so rails reach the grid only through vertical TopMetal1 straps, by via stacks at each crossing. In a lane the grid is Metal1 rails, Metal5 straps across the banks' upright Metal4 supply pins, and vertical TopMetal1 straps, which are the lane's supply pins. Lane signals stay on Metal1 to Metal5. The top's TopMetal1 straps run over the whole die except the keep-out, at the same pitch, and coincide with the lanes' straps. They are the block's supply pins. TopMetal2 belongs to the chip.
+Metal1 and Metal5 are both horizontal, so rails reach the grid only through vertical TopMetal1 straps, by via stacks at each crossing. In a lane the grid is Metal1 rails in the logic region, vertical TopMetal1 straps, which are the lane's supply pins, and via stacks from those straps to the upright banks' Metal4 supply pins, which run east to west. The rails stop at the bank columns, so the straps over each column and those over the logic would form three separate grids. Metal5 links of 1.2 um, one of each net about every 151.2 um, join them across the whole lane. Each lies midway between two rows and meets its own net's straps through one TopVia1 each. The turned banks' supply stripes alternate every 8.84 um, so a link at the nominal height can cross the other net's via stacks over a bank column. Each link therefore moves by whole rows, up to four, until it clears the other net's Metal5 by 0.3 um over the whole width. The banks' VDD! and VDDARRAY! pins both join VDD. Lane signals stay on Metal1 to Metal5. The top's TopMetal1 straps run over the whole die except the keep-out, at the same pitch, and coincide with the lanes' straps. They are the block's supply pins. TopMetal2 belongs to the chip.
 
-TopMetal1 straps are 2.2 um wide at a pitch of 46.08 um, centred at 20.16 + 23.04 k um, midway between reserved tracks, so their via stacks keep Metal4 off the reserved tracks. Metal5 stripes of 2 um at a 12 um pitch cross the banks' and tables' Metal4 supply pins.
+TopMetal1 straps are 2.2 um wide at a pitch of 46.08 um, centred at 20.16 + 23.04 k um, midway between reserved tracks, so their via stacks keep Metal4 off the reserved tracks. At the top, Metal5 stripes of 2 um at a 12 um pitch cross the tables' vertical Metal4 supply pins.
 
 The static drop limit of 2.5% per rail is shared out between the levels, since their drops add: 1.5% inside a lane, and 1.0% from the block pins to the lane pins and the top's cells.
 

@@ -56,10 +56,11 @@ read_sdc constraints/${level}_func.sdc
 estimate_parasitics -placement
 
 # BANK CLOCKS
-# Each bank's gate takes its clock from a trunk net that reaches it about
-# 0.55 ns ahead of the flops at the slow corner, so the banks keep their hold
-# on address and data and give their read data early. Trunk nets with a full
-# fanout of 8 are passed over.
+# Each bank's read-port gate takes its clock from a trunk net that reaches
+# it about 0.55 ns ahead of the flops at the slow corner, so that the read
+# data comes early. The write-port gate is tapped at the flops' mean, since
+# its data comes late from the adder. Trunk nets with a full fanout of 8 are
+# passed over.
 #
 # The builder balances each bank's gated net with two buffers, which only
 # delay the bank behind its gate. They are taken out first, so that the gate
@@ -106,10 +107,10 @@ foreach buffer [lsort -unique $bank_buffers] {
 puts "cts: [llength [lsort -unique $bank_buffers]] buffers removed behind the bank gates"
 estimate_parasitics -placement
 
-set bank_lead 0.55
 set flops [register_arrivals]
 set flop_mean [mean $flops]
 foreach bank_pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
+    set bank_lead [expr {[string match */A_CLK [get_full_name $bank_pin]] ? 0.55 : 0.0}]
     set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $bank_pin] -filter "direction == output"]]
     set gate_clock [get_pins [get_full_name $gate]/CLK]
     set gate_delay [expr {[get_property $bank_pin arrival_max_rise] - [get_property $gate_clock arrival_max_rise]}]
@@ -164,25 +165,7 @@ report_corners "cts: before repair"
 # TIMING REPAIR
 repair_timing -setup -setup_margin 0.05
 
-# Setup repair strings rebuffer cells in series here too, and legalizing the
-# chain then costs up to 2 ns. Each rebuffer that drives only another one is
-# removed and the paths are sized again without buffering. The list is checked
-# before the call, since remove_buffers with no name strips every buffer.
-set chained {}
-foreach inst [get_cells rebuffer*] {
-    set driven [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
-    set loads [get_pins -of_objects $driven -filter "direction == input"]
-    if {[llength $loads] == 1 && [string match rebuffer* [get_name [get_cells -of_objects $loads]]]} {
-        lappend chained [get_name $inst]
-    }
-}
-puts "cts: [llength $chained] chained rebuffers removed"
-if {[llength $chained] > 0} {
-    remove_buffers {*}$chained
-    estimate_parasitics -placement
-    repair_design -max_wire_length 250
-    repair_timing -setup -setup_margin 0.05 -skip_buffering
-}
+remove_chained_rebuffers cts -placement
 
 # The hold margin is kept small, since hold buffers at the fast corner
 # lengthen the slow-corner paths too.

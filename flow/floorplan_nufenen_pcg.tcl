@@ -12,7 +12,7 @@ set lane_master [[lindex $lanes 0] getMaster]
 set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
 set strap_pitch 46.08
-set channel 40.32
+set channel 59.52
 set lane_pitch [expr {$lane_width + $channel}]
 if {[dbu $lane_pitch] % [dbu $strap_pitch] != 0} {
     error "floorplan: a lane pitch of $lane_pitch um is off the strap pitch of $strap_pitch um"

@@ -31,12 +31,52 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     }
 }
 
+# BLOCK ANTENNAS
+# The lane's abstract carries no antenna areas, so a long top net into a lane
+# input, or from a lane output to a gate of the top, can break the antenna
+# rule in the GDS while check_antennas passes. Each such lane input and each
+# gate that a lane drives gets a diode beside it.
+if {[llength [insts_of_master pcg_lane]] > 0} {
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set diodes 0
+    foreach lane [insts_of_master pcg_lane] {
+        foreach iterm [$lane getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set targets {}
+            if {[$iterm isInputSignal]} {
+                lappend targets $iterm
+            } elseif {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                        lappend targets $load
+                    }
+                }
+            }
+            foreach target $targets {
+                set inst [odb::dbInst_create $block $diode lane_antenna_$diodes]
+                [$inst findITerm A] connect $net
+                lassign [$target getAvgXY] found x y
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                incr diodes
+            }
+        }
+    }
+    detailed_placement -max_displacement {500 800}
+    global_connect
+    puts "route: $diodes diodes beside the lanes' pins and the gates they drive"
+}
+
 # GLOBAL ROUTE
 # Metal1 holds the pins and rails and Metal2 their access, so both keep most
 # of their tracks free of global routes. Detailed routing then takes under
-# half the time of a flat adjustment.
+# half the time of a flat adjustment. The lane's logic is tall and narrow,
+# and its vertical tracks need half of Metal2.
 set_global_routing_layer_adjustment Metal1 0.8
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
@@ -54,6 +94,19 @@ global_route -congestion_iterations 30 -congestion_report_file build/$level/7_co
 puts "route: global route took [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_corners "route: global route"
+
+# TIMING REPAIR
+# Slack reads worse on the global routes than on the placement estimates of
+# the tree stage, so setup and hold are repaired again here, and the nets of
+# moved or new cells are routed again.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05
+remove_chained_rebuffers route -global_routing
+repair_timing -hold -hold_margin 0.04
+detailed_placement -max_displacement {500 800}
+global_route -end_incremental -congestion_report_file build/$level/7_congestion_repair.rpt {*}$congestion_args
+estimate_parasitics -global_routing
+report_corners "route: after timing repair"
 
 # ANTENNAS
 # A first pass over a congested route skips the repair, whose incremental

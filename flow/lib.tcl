@@ -235,3 +235,26 @@ proc cell_area {} {
     }
     return $area
 }
+
+# Setup repair strings rebuffer cells in series on some paths, and legalizing
+# such a chain costs up to 2 ns. Each rebuffer that drives only another one
+# is removed and the paths are sized again without buffering. The list is
+# checked before the call, since remove_buffers with no name strips every
+# buffer, the clock tree's too.
+proc remove_chained_rebuffers {stage parasitics} {
+    set chained {}
+    foreach inst [get_cells -quiet rebuffer*] {
+        set driven [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+        set loads [get_pins -of_objects $driven -filter "direction == input"]
+        if {[llength $loads] == 1 && [string match rebuffer* [get_name [get_cells -of_objects $loads]]]} {
+            lappend chained [get_name $inst]
+        }
+    }
+    puts "$stage: [llength $chained] chained rebuffers removed"
+    if {[llength $chained] > 0} {
+        remove_buffers {*}$chained
+        estimate_parasitics $parasitics
+        repair_design -max_wire_length 250
+        repair_timing -setup -setup_margin 0.05 -skip_buffering
+    }
+}

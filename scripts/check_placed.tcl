@@ -250,8 +250,19 @@ proc check_side {patterns side low high} {
 }
 
 if {$level eq "pcg_lane"} {
-    check_side {desc_* bist_* core_clk core_rst_n lane_id*} north 0 200
-    check_side {drain_* scan_*} south 0 $die_width
+    # The lane's pins lie between its two columns of banks.
+    set logic_west 0
+    set logic_east [microns [$die xMax]]
+    foreach bank [insts_of_master RM_IHPSG13_2P_256x32_c2_bm_bist] {
+        set box [$bank getBBox]
+        if {[$box xMin] < [$die xMax] / 2} {
+            set logic_west [expr {max($logic_west, [microns [$box xMax]])}]
+        } else {
+            set logic_east [expr {min($logic_east, [microns [$box xMin]])}]
+        }
+    }
+    check_side {desc_* bist_* core_clk core_rst_n lane_id*} north $logic_west $logic_east
+    check_side {drain_* scan_*} south $logic_west $logic_east
 } else {
     # The band holds the top's logic above the lanes.
     set band_floor 0
@@ -291,18 +302,15 @@ if {$level eq "pcg_lane"} {
     check [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
         [format "starting utilization %.1f%% is within %.0f points of %.0f%%" $utilization $utilization_tolerance $utilization_target]
 
-    # From the south the banks alternate MX and R0, so that each pair faces
-    # its strip with its pins and the pairs stand back to back.
-    set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
-        [insts_of_master RM_IHPSG13_2P_256x32_c2_bm_bist]]
-    set orients {}
-    foreach bank $banks {
-        lappend orients [$bank getOrient]
-    }
-    check [expr {$orients eq {MX R0 MX R0}}] "banks from the south are MX R0 MX R0 ($orients)"
-    foreach {low high} $banks {
-        set strip [expr {[microns [[$high getBBox] yMin]] - [microns [[$low getBBox] yMax]]}]
-        check [expr {$strip >= 10 * $rules_row_height}] [format "[$low getName] faces [$high getName] across %.1f um" $strip]
+    # The banks stand upright in two columns, the west one turned R90 and the
+    # east one MXR90, so that every bank's pins face the logic between them.
+    foreach bank [insts_of_master RM_IHPSG13_2P_256x32_c2_bm_bist] {
+        set box [$bank getBBox]
+        set west [expr {[$box xMin] < [$die xMax] / 2}]
+        set wanted [expr {$west ? "R90" : "MXR90"}]
+        set edge [expr {$west ? [$box xMin] - [$die xMin] : [$die xMax] - [$box xMax]}]
+        check [expr {[$bank getOrient] eq $wanted && $edge <= [dbu 2.0]}] \
+            "[$bank getName] is [$bank getOrient] against the [expr {$west ? "west" : "east"}] edge, pins facing the logic"
     }
 } else {
     set keepout [expr {$die_width / 6}]
