@@ -148,6 +148,27 @@ build/pcg_lane/pcg_lane_%.lib: build/pcg_lane/$(LANE_VIEW_STAGE).odb $(STAMPS)/v
 build/nufenen_pcg/2_floorplan.odb build/nufenen_pcg/5_place.odb: build/pcg_lane/pcg_lane.lef \
     build/pcg_lane/pcg_lane_slow.lib build/pcg_lane/pcg_lane_typ.lib build/pcg_lane/pcg_lane_fast.lib
 
+# HAND-OFF VIEWS
+# GDS, netlists, abstract, one timing view a corner (each in a session of its
+# own), nominal parasitics and the constraints of each mode, for both levels.
+.PHONY: handoff
+handoff: build/handoff/pcg_lane/done build/handoff/nufenen_pcg/done
+
+build/handoff/%/done: build/%/9_final.gds flow/lib.tcl flow/abstract.tcl flow/timing_model.tcl flow/handoff.tcl $(CONSTRAINTS)
+	mkdir -p $(@D)
+	cp build/$*/9_final.gds $(@D)/$*.gds
+	cp build/$*/9_final.v $(@D)/$*.v
+	cp build/$*/9_final_power.v $(@D)/$*_power.v
+	LEVEL=$* STAGE=9_final VIEW_DIR=$(@D) $(OPENROAD) -log $(@D)/abstract.log flow/abstract.tcl
+	for corner in slow typ fast; do \
+	    LEVEL=$* STAGE=9_final VIEW_DIR=$(@D) CORNER=$$corner $(OPENROAD) -log $(@D)/timing_model_$$corner.log \
+	        flow/timing_model.tcl || exit 1; \
+	done
+	for mode in func bist shift; do \
+	    LEVEL=$* MODE=$$mode $(OPENROAD) -log $(@D)/handoff_$$mode.log flow/handoff.tcl || exit 1; \
+	done
+	touch $@
+
 clean:
 	rm -rf build/pcg_lane build/nufenen_pcg
 
@@ -156,7 +177,7 @@ clean:
 # checks: the four-state reset simulation, the scan shift through every
 # chain and the rule check on each routed database.
 .PHONY: signoff checks xstate scan-shift rules flat-timing insertion-delay
-signoff: gds build/pcg_lane/pcg_lane.lef
+signoff: gds build/pcg_lane/pcg_lane.lef handoff
 	signoff run -j $(THREADS) signoff/pcg_lane.toml --out build/signoff/pcg_lane
 	signoff run -j $(THREADS) signoff/nufenen_pcg.toml --out build/signoff/nufenen_pcg
 	$(MAKE) --no-print-directory -k checks

@@ -279,11 +279,11 @@ The height follows from the banks. Each column holds two banks at y = 3.78 and 7
 
 - Standard cells of the lane at Q = 6: 288,592 um2 (21,759 cells, 18,777 without buffers and ties). Scan flops add 14.515 um2 to each of the 2,469 flops, so the starting area is 324,430 um2.
 - Placeable area at 47%: 690,300 um2. The rows are 1,409.94 um tall, so the region is 489.6 um wide.
-- Two columns of 0.96 + 136.97 + 2.0 um and the region give ``w`` = 769.92 um on the site grid, with 690,307 um2 of free rows, 47.0% (run L20).
+- Two columns of 0.96 + 136.97 + 3.0 um and the region give ``w`` = 769.92 um on the site grid. The 3 um halo keeps 1.8 um of p-well between the cells' n-wells and the banks'. The rows hold 687,600 um2, so the lane starts at 47.2% (run F4).
 
 The lane pitch ``w + c`` must be a whole number of TopMetal1 strap pitches (46.08 um, 24 reserved-track pitches of 1.92 um), so that straps and reserved tracks line up in every lane. A pitch of 18 straps (829.44 um) leaves channels of ``c`` = 59.52 um.
 
-The descriptor, self-test, clock, reset and lane number pins lie on the north edge over the logic region, and the drain and scan pins on the south edge. The generator, queue and issuer sit in the north of the region and the accumulate datapaths along the banks. Each constant pin of a bank has its own tie cell, set beside the pin for global placement. The outline is derived at the queue depth Q = 6 that the first synthesis set and is fixed at RTL freeze from the final netlist.
+The descriptor, self-test, clock, reset and lane number pins lie on the north edge within the first 105 um of the logic region, because in the east lane the top's keep-out covers the north edge from 257.6 um on. The drain and scan pins lie on the south edge over the logic region. The generator, queue and issuer sit in the north of the region and the accumulate datapaths along the banks. Each constant pin of a bank has its own tie cell, set beside the pin for global placement. The outline is derived at the queue depth Q = 6 that the first synthesis set and is fixed at RTL freeze from the final netlist.
 
 Die
 ~~~
@@ -317,7 +317,7 @@ The die is as wide as four lanes, three channels and a margin of one strap pitch
 
 The keep-out for the process monitor and its ESD clamp is blocked for placement and every routing layer. The south strip below the lanes holds rows, so the drain front end stands there beside the drain pins at the east end, and the self-test and scan pins' first cells beside theirs. The band holds the three tables against the north edge with their pins facing south (population table, then the two descriptor halves) and the top's own logic. Spike, register port, clocks and resets enter on the west edge within the band. The drain pins sit on the east edge at its south end, below the keep-out, and scan and self-test pins on the south edge.
 
-Each lane takes the descriptor and self-test buses, its clock, its reset and its number on its north edge between the bank columns. Every lane can reach that window from the band, including the one under the keep-out. Each lane input, and each gate of the top that a lane output drives, has an antenna diode beside it, since the lane's abstract carries no antenna areas.
+Each lane takes the descriptor and self-test buses, its clock, its reset and its number on its north edge, 143 to 248 um from its west side. In the east lane that window ends 9 um short of the keep-out, so every lane reaches it from the band. Each lane input, and each gate of the top that a lane output drives, has an antenna diode beside it, since the lane's abstract carries no antenna areas.
 
 Tracks follow the technology LEF: Metal2 and Metal4 at 0.48 um in x, Metal1, Metal3 and Metal5 at 0.42 um in y. Lane origins lie on multiples of the strap pitch, which is itself a multiple of four Metal4 pitches, so that reserved tracks and supply straps line up across the levels.
 

@@ -1,12 +1,14 @@
 source flow/lib.tcl
-read_kit
-read_db build/pcg_lane/$::env(STAGE).odb
-set lef build/pcg_lane/pcg_lane.lef
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "pcg_lane"}]
+set out [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/$level"}]
+read_level_kit $level
+read_db build/$level/$::env(STAGE).odb
+set lef $out/$level.lef
 write_abstract_lef -bloat_occupied_layers $lef
 
-# TopMetal1 holds nothing of the lane but its supply straps, which are pins.
-# The writer also blocks the whole layer, where the top's straps must lie on
-# those pins, so that layer is taken out of the obstructions.
+# TopMetal1 holds nothing of the level but its supply straps, which are pins.
+# The writer also blocks the whole layer, where the parent's straps must lie
+# on those pins, so that layer is taken out of the obstructions.
 set file [open $lef]
 set lines [split [read $file] \n]
 close $file

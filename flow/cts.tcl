@@ -42,13 +42,17 @@ proc mean {values} {
 
 # CLOCK TREE
 # IHP's Liberty allows a fanout of 8, on clock nets too, so the leaf clusters
-# stop at 8 sinks and the root is buffered every 100 um. The trunk gets no
-# non-default rule, because repair_timing on such a tree stops with ODB-0445.
+# stop at 8 sinks. The root is buffered every 100 um in a lane. The top's
+# trunk crosses 3.3 mm of sparse logic, and buffers every 100 um put its far
+# flops 4.8 ns behind the pin, so there they stand 250 um apart. The trunk
+# gets no non-default rule, because repair_timing on such a tree stops with
+# ODB-0445.
 set start [clock seconds]
+set buffer_distance [dict get {pcg_lane 100 nufenen_pcg 250} $level]
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -macro_clustering_size 8 -macro_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -balance_levels -repair_clock_nets -apply_ndr none
+    -distance_between_buffers $buffer_distance -balance_levels -repair_clock_nets -apply_ndr none
 puts "cts: tree built in [expr {[clock seconds] - $start}] s"
 
 set ::clock_tree_built 1
@@ -58,9 +62,9 @@ estimate_parasitics -placement
 # BANK CLOCKS
 # Each bank's read-port gate takes its clock from a trunk net that reaches
 # it about 0.55 ns ahead of the flops at the slow corner, so that the read
-# data comes early. The write-port gate is tapped at the flops' mean, since
-# its data comes late from the adder. Trunk nets with a full fanout of 8 are
-# passed over.
+# data comes early. The write-port gate leads by 0.2 ns only, since its write
+# data comes late from the adder while the self-test still reads through it.
+# Trunk nets with a full fanout of 8 are passed over.
 #
 # The builder balances each bank's gated net with two buffers, which only
 # delay the bank behind its gate. They are taken out first, so that the gate
@@ -110,7 +114,7 @@ estimate_parasitics -placement
 set flops [register_arrivals]
 set flop_mean [mean $flops]
 foreach bank_pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
-    set bank_lead [expr {[string match */A_CLK [get_full_name $bank_pin]] ? 0.55 : 0.0}]
+    set bank_lead [expr {[string match */A_CLK [get_full_name $bank_pin]] ? 0.55 : 0.2}]
     set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $bank_pin] -filter "direction == output"]]
     set gate_clock [get_pins [get_full_name $gate]/CLK]
     set gate_delay [expr {[get_property $bank_pin arrival_max_rise] - [get_property $gate_clock arrival_max_rise]}]

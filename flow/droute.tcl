@@ -20,6 +20,18 @@ set start [clock seconds]
 detailed_route -output_drc build/$level/8_droute_drc.rpt -droute_end_iter $iterations -verbose 1
 puts "route: detailed route took [expr {[clock seconds] - $start}] s"
 
+# ANTENNAS
+# The detailed routes can break the antenna rule where the global routes did
+# not. Diodes go onto those nets and the router routes them again, for up to
+# three rounds.
+set rounds 0
+while {$rounds < 3 && [check_antennas] > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_route -output_drc build/$level/8_droute_drc.rpt -droute_end_iter $iterations -verbose 1
+    incr rounds
+}
+puts "route: $rounds rounds of antenna repair after detailed routing"
+
 # REPORTS
 check_antennas -report_file build/$level/8_antenna.rpt
 estimate_parasitics -global_routing

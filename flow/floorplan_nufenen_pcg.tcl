@@ -93,20 +93,29 @@ foreach layer [[ord::get_db_tech] getLayers] {
 reserve_spike_tracks
 
 # PINS
-# Spikes, registers, clocks and resets enter the band from the west below the
-# population table. The drain leaves at the south end of the east edge, and
-# scan and self-test use the south edge. The clocks come in on Metal5 for the
-# clock layer rule.
+# Spikes, registers, the management clock and the resets enter the band from
+# the west below the population table. The drain leaves at the east end of
+# the south strip, on Metal3 and Metal5, since east of the lanes no row is
+# wide enough for its front end. Scan and self-test use the south edge. The
+# clocks come in on Metal4 or Metal5 for the clock layer rule.
 set table_floor [expr {$core_top - [microns [[[lindex $tables 0] getMaster] getHeight]]}]
 set west_low [expr {$band_floor + 10.0}]
 set west_high [expr {$table_floor - 10.0}]
 set middle [expr {($west_low + $west_high) / 2}]
-place_pin -pin_name core_clk -layer Metal5 -location [list 0.5 [expr {$middle - 4.2}]] -pin_size {1.0 0.2}
-place_pin -pin_name mgmt_clk -layer Metal5 -location [list 0.5 [expr {$middle + 4.2}]] -pin_size {1.0 0.2}
+place_pin -pin_name mgmt_clk -layer Metal5 -location [list 0.5 $middle] -pin_size {1.0 0.2}
+
+# The core clock reaches the lanes, the band and the south strip, so its pin
+# stands on the north edge above the middle of the lane row, where the tree's
+# root lies, instead of a trunk of 1.7 mm from the west edge.
+set clock_x [snap [expr {$lane_x + 2 * $lane_pitch - $channel / 2}] 0.48]
+if {[reserved_track $clock_x]} {
+    set clock_x [expr {$clock_x + 0.48}]
+}
+place_pin -pin_name core_clk -layer Metal4 -location [list $clock_x [expr {$die_height - 0.5}]] -pin_size {0.2 1.0}
 set_io_pin_constraint -pin_names [get_ports {spike_* reg_* core_rst_n mgmt_rst_n}] -region left:$west_low-$west_high
-set_io_pin_constraint -pin_names [get_ports drain_*] -region right:4-200
+set_io_pin_constraint -pin_names [get_ports drain_*] -region right:4-[expr {$lane_y - 4.0}]
 set_io_pin_constraint -pin_names [get_ports {scan_* bist_*}] -region bottom:*
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers {Metal3 Metal5} -ver_layers Metal2 -min_distance 1 -min_distance_in_tracks
 
 # REPORT
 puts [format "floorplan: die %.2f x %.2f um, keep-out %.2f um, lanes %.2f um apart from x %.2f y %.2f" \

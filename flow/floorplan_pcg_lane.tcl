@@ -26,14 +26,15 @@ make_kit_tracks
 # banks of a pair face each other across the logic, pair 0 in the south half
 # and pair 1 in the north half, so that each bit of a pair's datapath runs
 # straight across between its two banks.
-set halo 2.0
+# The halo keeps the cells' wells 1.8 um of p-well clear of the banks'.
+set halo 3.0
 set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
     [insts_of_master RM_IHPSG13_2P_256x32_c2_bm_bist]]
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [microns [$bank_master getHeight]]
 set bank_height [microns [$bank_master getWidth]]
 set east_x [expr {$lane_width - $core_x - $bank_width}]
-set upper_y [expr {$core_y + $bank_height + $halo}]
+set upper_y [expr {$core_y + $bank_height + 2.0}]
 # place_macro checks the outline before it turns a macro, so the banks are
 # set in the database directly.
 foreach inst $banks x [list $core_x $east_x $core_x $east_x] y [list $core_y $core_y $upper_y $upper_y] \
@@ -54,7 +55,9 @@ reserve_spike_tracks
 
 # PINS
 # The descriptor side enters through the north edge and the drain and scan
-# side leaves through the south edge, both over the logic region.
+# side leaves through the south edge, both over the logic region. The north
+# pins keep to the first 105 um of the region, because in the east lane the
+# top's keep-out covers the north edge from 257.6 um on.
 set north {}
 foreach pattern {lane_id* core_clk core_rst_n desc_valid desc_data* desc_credit bist_*} {
     set names {}
@@ -63,7 +66,7 @@ foreach pattern {lane_id* core_clk core_rst_n desc_valid desc_data* desc_credit 
     }
     lappend north {*}[lsort -dictionary $names]
 }
-place_edge_pins $north north [expr {$logic_west + 2.0}] [expr {$logic_east - 2.0}]
+place_edge_pins $north north [expr {$logic_west + 2.0}] [expr {$logic_west + 107.0}]
 set south {}
 foreach pattern {drain_* scan_*} {
     set names {}

@@ -53,12 +53,12 @@ set clearance [dbu 0.30]
 set core [$block getCoreArea]
 set row [dbu $rules_row_height]
 
-proc metal5_boxes {net} {
+proc metal5_boxes {net {vias_only 0}} {
     global metal5
     set boxes {}
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
-            if {[$wire isVia] || [$wire getTechLayer] eq $metal5} {
+            if {[$wire isVia] || (!$vias_only && [$wire getTechLayer] eq $metal5)} {
                 lappend boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
             }
         }
@@ -66,11 +66,21 @@ proc metal5_boxes {net} {
     return $boxes
 }
 
+proc near {boxes x0 y0 x1 y1} {
+    foreach box $boxes {
+        if {[lindex $box 0] < $x1 && [lindex $box 2] > $x0 && [lindex $box 1] < $y1 && [lindex $box 3] > $y0} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set links 0
 foreach {net_name first} {VSS 10 VDD 30} {
     set net [$block findNet $net_name]
     set other [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
     set blocked [metal5_boxes $other]
+    set own_vias [metal5_boxes $net 1]
     set straps {}
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
@@ -85,18 +95,17 @@ foreach {net_name first} {VSS 10 VDD 30} {
             set center [expr {[$core yMin] + ($target + $step) * $row + $row / 2}]
             set low [expr {$center - $link_width / 2 - $clearance}]
             set high [expr {$center + $link_width / 2 + $clearance}]
-            set free 1
-            foreach box $blocked {
-                if {[lindex $box 1] < $high && [lindex $box 3] > $low} {
-                    set free 0
-                    break
-                }
-            }
-            if {$free} {
+            if {![near $blocked [$core xMin] $low [$core xMax] $high]} {
                 odb::dbSBox_create $swire $metal5 [$core xMin] [expr {$center - $link_width / 2}] \
                     [$core xMax] [expr {$center + $link_width / 2}] STRIPE
                 foreach x $straps {
-                    odb::dbSBox_create $swire $link_via $x $center STRIPE
+                    # Over a bank the link can cross a via stack of its own
+                    # net, which joins it already and whose cuts a new one
+                    # would crowd.
+                    if {![near $own_vias [expr {$x - [dbu 1.1]}] [expr {$center - [dbu 0.71]}] \
+                        [expr {$x + [dbu 1.1]}] [expr {$center + [dbu 0.71]}]]} {
+                        odb::dbSBox_create $swire $link_via $x $center STRIPE
+                    }
                 }
                 incr links
                 break

@@ -47,9 +47,9 @@ foreach inst [$block getInsts] {
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set width [[$inst getMaster] getWidth]
     if {[$pin_box xMax] >= [$macro_box xMax]} {
-        set x [expr {[$macro_box xMax] + 2 * $site_width + [dbu 2.0]}]
+        set x [expr {[$macro_box xMax] + [dbu 4.0]}]
     } else {
-        set x [expr {[$macro_box xMin] - 2 * $site_width - [dbu 2.0] - $width}]
+        set x [expr {[$macro_box xMin] - [dbu 4.0] - $width}]
     }
     set x [expr {($x / $site_width) * $site_width}]
     set row [dbu $rules_row_height]
@@ -69,11 +69,13 @@ set start [clock seconds]
 # In the lane the logic stands between the two columns of banks and its
 # pins sit on the north and south edges. A target density of 0.6 spreads it
 # over the whole region, where the default packs the north end and crowds
-# the vertical tracks there.
+# the vertical tracks there. The top's logic covers a twentieth of its rows.
+# Packed at the default 0.7, the stages of its key adder lay 200 um apart
+# out of chain order (-3.7 ns), and at 0.3 they keep their order (-0.06 ns).
 if {$level eq "pcg_lane"} {
     global_placement -timing_driven -routability_driven -density 0.6
 } else {
-    global_placement -timing_driven
+    global_placement -timing_driven -density 0.3
 }
 foreach inst $anchored {
     $inst setPlacementStatus PLACED

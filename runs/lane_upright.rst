@@ -74,3 +74,36 @@ Setup on the global routes read -1.00 ns against -0.15 ns after the tree. The ro
    * - Setup / hold at global route (ns)
      - -1.95 / -0.06 (routed)
      - -0.22 / +0.02
+
+Sign-off run F3
+---------------
+
+F3 took L21 through detailed routing, which ended with no violation after 836 s, to GDS and a full ``signoff run`` (flow of commit 1979466 with the write-port lead at zero). Structure, equivalence, RTL, gate-level simulation, coverage, mutants, grid, power, IR, placement, macros, routing, LVS, electrical, constraints and crossings passed. What stayed open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - slack
+     - setup -0.036 ns at 2 of 5,527 endpoints, in ``func`` and ``bist``
+     - a bank's port B read data to its pair's self-test compare register, 5.69 ns of clock-to-output from a write-port clock now at the flops' mean
+   * - clocks
+     - leaf slew 185 ps at the typical corner at 11 flops (limit 150 ps)
+     - leaf wires of several hundred microns in gated generator domains whose flops lie far apart
+   * - antenna
+     - 5 nets, ratios up to 264
+     - detailed routing broke the rule on nets that the global route had clean, and the route stage repaired antennas only before detailed routing
+   * - drc
+     - NW.b1 374, TV1.a 28, TV1.b 78
+     - the east bank's well stands 2.23 um from the row ends, and the Metal5 links put TopVia1 cuts on or beside the via stacks of their own net over the banks
+
+Timed with the sign-off parasitics, the port B write data kept 0.115 ns of setup and the compare path missed by 0.095 ns, so the two pull the write-port clock in opposite directions. The changes for F4:
+
+- The write-port gates lead the flops by 0.2 ns, and the route-stage repair takes what that costs the write data.
+- Any clock wire longer than 150 um gets a buffer after the tree.
+- Detailed routing is followed by up to three rounds of antenna repair and routing.
+- The halo between the bank columns and the rows grows from 2 to 3 um, which brings the starting utilization to 47.2%.
+- A link's TopVia1 is left out where a via stack of its own net lies within 0.71 um, since the stack joins the link there already.
+- The lane's north pins keep to the first 105 um of the logic region, because in the east lane the top's keep-out covers the north edge from 257.6 um on, and the top's global route overflowed there on the way to those pins.

@@ -216,6 +216,66 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 2,654 edges
      - 1,596 router markers
      - not recorded
+   * - L16
+     - ``pcg_lane``
+     - global route
+     - banks and strips stacked at the west, logic east and above (1,342.08 x 816.48 um); tree -0.34 / +0.04
+     - +0.00
+     - 0.00
+     - +0.04 after the tree
+     - 4,208 edges
+     - not reached
+     - 346,001
+   * - L17
+     - ``pcg_lane``
+     - global route
+     - banks upright in two columns (769.92 x 1,417.50 um), each pair in one column; tree -0.27 / +0.04
+     - -0.16
+     - -0.23
+     - +0.04 after the tree
+     - 4,757 edges
+     - not reached
+     - 360,588
+   * - L18
+     - ``pcg_lane``
+     - global route
+     - L17 with each pair facing itself across the logic; tree -0.36 / +0.03
+     - not recorded
+     - not recorded
+     - +0.03 after the tree
+     - 3,904 edges
+     - not reached
+     - 362,074
+   * - L19
+     - ``pcg_lane``
+     - global route
+     - L18 with each bank tie cell set beside its pin; tree -0.36 / +0.04
+     - -0.21
+     - -0.57
+     - +0.04 after the tree
+     - 654 edges
+     - not reached
+     - 359,473
+   * - L20
+     - ``pcg_lane``
+     - global route
+     - L19 at placement density 0.6, Metal2 derated 0.5, port buffers; repair on the global routes
+     - +0.03
+     - 0.00
+     - +0.04 after the tree
+     - 0
+     - not reached
+     - 361,813
+   * - L21
+     - ``pcg_lane``
+     - GDS and sign-off (F3)
+     - L20 with write-port clocks at the flops' mean and chained rebuffers removed after the route-stage repair
+     - -0.04 (sign-off)
+     - -0.07
+     - met
+     - 0
+     - 0 router markers; DRC 480
+     - 412,790
    * - T2
      - ``nufenen_pcg``
      - placement
@@ -231,4 +291,4 @@ Synthesis S2 (``synth -noabc``, Q = 6) gives the cell counts: lane 16,612 withou
 
 Synthesis S3, with one datapath per bank pair, gives the lane 18,777 cells without buffers and ties (21,759 with them) and 2,469 flops. L6 to L15 and T2 are on S3. The lanes of T1 and earlier runs had the outline 743.04 x 1,379.70 um.
 
-See ``lane_adders.rst`` for L1 to L4, ``lane_repair.rst`` for L5, ``lane_route.rst`` for C1 and R1, and ``lane_floorplan.rst`` for L6 to L15. ``lane_first_pass.rst`` has F1 and F2, and ``checks.rst`` the scan shift and four-state checks.
+See ``lane_adders.rst`` for L1 to L4, ``lane_repair.rst`` for L5, ``lane_route.rst`` for C1 and R1, ``lane_floorplan.rst`` for L6 to L15, and ``lane_upright.rst`` for L16 to L21 and the sign-off runs F3 and F4. ``lane_first_pass.rst`` has F1 and F2, and ``checks.rst`` the scan shift and four-state checks.

@@ -269,7 +269,8 @@ if {$level eq "pcg_lane"} {
     foreach lane [insts_of_master pcg_lane] {
         set band_floor [expr {max($band_floor, [microns [[$lane getBBox] yMax]])}]
     }
-    check_side {spike_* reg_* core_clk mgmt_clk core_rst_n mgmt_rst_n} west $band_floor $die_height
+    check_side {spike_* reg_* mgmt_clk core_rst_n mgmt_rst_n} west $band_floor $die_height
+    check_side {core_clk} north 0 [expr {$die_width * 5 / 6}]
     check_side {drain_*} east 0 $band_floor
     check_side {scan_* bist_*} south 0 $die_width
 }
