@@ -315,7 +315,7 @@ The die is as wide as four lanes, three channels and a margin of one strap pitch
    * - South strip
      - 80.64 um
 
-The keep-out for the process monitor and its ESD clamp is blocked for placement and every routing layer. The south strip below the lanes holds rows, so the drain front end stands there beside the drain pins at the east end, and the self-test and scan pins' first cells beside theirs. The band holds the three tables against the north edge with their pins facing south (population table, then the two descriptor halves) and the top's own logic. Spike, register port, clocks and resets enter on the west edge within the band. The drain pins sit on the east edge at its south end, below the keep-out, and scan and self-test pins on the south edge.
+The keep-out for the process monitor and its ESD clamp is blocked for placement and every routing layer. The south strip below the lanes holds rows, so the drain front end stands there beside the drain pins at the east end, and the self-test and scan pins' first cells beside theirs. The band holds the three tables against the north edge with their pins facing south (population table, then the two descriptor halves) and the top's own logic. Spike, register port, the management clock and the resets enter on the west edge within the band. The core clock enters on the north edge above the middle of the lane row, where its tree's root lies, so the tree reaches the lanes, the band and the south strip without a trunk from the west edge. The drain pins sit on the east edge beside the south strip, on Metal3 and Metal5, and scan and self-test pins on the south edge.
 
 Each lane takes the descriptor and self-test buses, its clock, its reset and its number on its north edge, 143 to 248 um from its west side. In the east lane that window ends 9 um short of the keep-out, so every lane reaches it from the band. Each lane input, and each gate of the top that a lane output drives, has an antenna diode beside it, since the lane's abstract carries no antenna areas.
 

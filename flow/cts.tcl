@@ -71,15 +71,31 @@ estimate_parasitics -placement
 # itself can stay later in the tree and keep its enable path.
 #
 # Every other load on the removed buffers' nets, such as the buffer that
-# feeds the bank's self-test clock pin, moves to the gate's net as well.
-set bank_buffers {}
-foreach bank_pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
+# feeds the bank's self-test clock pin, moves to the gate's net as well. A
+# gate that clocks more than one macro, as the top's descriptor gate does for
+# both halves 0.8 mm apart, keeps its buffers, since the gate alone cannot
+# drive that wire.
+proc clock_gate_of {pin} {
     set chain {}
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $bank_pin] -filter "direction == output"]]
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
     while {[get_property $driver ref_name] ne "sg13g2_slgcp_1"} {
         lappend chain [sta::sta_to_db_inst $driver]
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
             [get_pins -of_objects $driver -filter "direction == input"]] -filter "direction == output"]]
+    }
+    return [list $driver $chain]
+}
+
+array unset gate_macros
+foreach bank_pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
+    set gate [get_full_name [lindex [clock_gate_of $bank_pin] 0]]
+    lappend gate_macros($gate) [get_full_name [get_cells -of_objects $bank_pin]]
+}
+set bank_buffers {}
+foreach bank_pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
+    lassign [clock_gate_of $bank_pin] driver chain
+    if {[llength [lsort -unique $gate_macros([get_full_name $driver])]] > 1} {
+        continue
     }
     set gate_net [sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $driver]/GCLK]]]
     foreach inst $chain {
@@ -115,7 +131,7 @@ set flops [register_arrivals]
 set flop_mean [mean $flops]
 foreach bank_pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
     set bank_lead [expr {[string match */A_CLK [get_full_name $bank_pin]] ? 0.55 : 0.2}]
-    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $bank_pin] -filter "direction == output"]]
+    set gate [lindex [clock_gate_of $bank_pin] 0]
     set gate_clock [get_pins [get_full_name $gate]/CLK]
     set gate_delay [expr {[get_property $bank_pin arrival_max_rise] - [get_property $gate_clock arrival_max_rise]}]
     set target [expr {$flop_mean - $bank_lead - $gate_delay}]

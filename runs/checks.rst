@@ -50,3 +50,15 @@ Scan shift simulation
      - 20 of 20 pass
 
 No measured length differed from a chain file. The check was seen to fail on a lane netlist with two ``scan_out`` pins swapped and one flop bypassed, on a top with crossed lane chains and a chain file that named the wrong clock, on a garbled chain file, on a missing netlist and on a time-out. Capture with ``scan_en`` low is not simulated, and the memories use the kit's behavioural models.
+
+Timing across the hierarchy
+---------------------------
+
+``scripts/flat_timing.tcl`` links the top's final netlist with the lane's, as both sign-off runs left them in ``build/signoff/LEVEL/layout/final.v``, reads the top's extracted parasitics and the lane's for each of the four lane instances (``read_spef -path``), and times one mode at one corner in ``sta``. ``make flat-timing`` runs all three modes at the slow and fast corners, one session each, and fails if any side has negative slack or no timed path. ``scripts/insertion_delay.tcl`` reads the same design at the slow corner in mode ``func`` and reports the latest clock arrival at any register clock pin of either level, against the 5.1 ns of the specification.
+
+Both were seen to fail on bad inputs. On the flat-banked lane of F2 under the top of a trial run, flat timing failed with -2.14 ns of setup at the slow corner. With every capacitance of the top's slow parasitics multiplied by 20, the insertion delay check failed at 23.5 ns. With a parasitics file missing, either script stops with a failure.
+
+Floorplan checks
+----------------
+
+``scripts/check_placed.tcl`` holds a placed level to its floorplan targets, the lane's starting utilization within two points of 47% and the channels between lanes at 40 to 60 um among them. It failed on a copy of the top's placed database with one lane moved 30 um east (``FAIL  channel west of u_lane1 is 89.52 um``).

@@ -107,3 +107,49 @@ Timed with the sign-off parasitics, the port B write data kept 0.115 ns of setup
 - The halo between the bank columns and the rows grows from 2 to 3 um, which brings the starting utilization to 47.2%.
 - A link's TopVia1 is left out where a via stack of its own net lies within 0.71 um, since the stack joins the link there already.
 - The lane's north pins keep to the first 105 um of the logic region, because in the east lane the top's keep-out covers the north edge from 257.6 um on, and the top's global route overflowed there on the way to those pins.
+
+Sign-off run F4
+---------------
+
+F4 is the flow of commit 154a8ad. Detailed routing ended with no violation after 1,347 s, one round of antenna repair and routing followed, and the full ``signoff run`` on 8 threads took 20 minutes. Every check passed except ``record``, whose figures F3 and F4 had moved away from F2's, and the pending rows that no longer covered a miss. The pending rows of the lane were removed, and the lane was run again with ``--record`` (run F5, below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F2 (flat banks)
+     - F3
+     - F4
+   * - Setup / hold at sign-off (ns)
+     - -1.95 / -0.06
+     - -0.036 / +0.03
+     - +0.090 / +0.033
+   * - Router markers / DRC markers
+     - 1,790 / 282
+     - 0 / 480
+     - 0 / 0
+   * - LVS, antenna
+     - 9 shorts, 25 nets
+     - clean, 5 nets
+     - clean, clean
+   * - Clock leaf slew (typical corner)
+     - 0.48 ns
+     - 0.185 ns at 11 pins
+     - within 0.15 ns
+   * - Cell area, wire
+     - 379,540 um2, 1.16 m
+     - 412,790 um2, 1.39 m
+     - 409,590 um2, 1.35 m
+   * - Power in the workload
+     - 29.6 mW
+     - 31.9 mW
+     - 31.2 mW
+
+The project's rule check on F4's database finds no wire on a reserved Metal4 track and no padding fault, but 704 stretches of clock trunk of more than 1 um on Metal2 or Metal3, where the router reaches the pins of the tree's buffers (``scripts/check_rules.py``).
+
+F5 repeated the full run on F4's database with the lane's pending rows removed and ``--record``, which rewrote the lane's rows of ``runs/signoff.csv``::
+
+   PASS  drc          3 of 3 items passed, 1353 s
+   SIGNOFF PASS pcg_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Its figures: setup +0.090 ns and hold +0.033 ns (slow and fast corners, every mode), static drop 0.159% on VDD and 0.134% on VSS against the lane's 1.5%, clock latency 1.83 ns and skew 0.30 ns at the slow corner, 31.2 mW in the workload, 26,929 placed cells, 1.35 m of wire and no router or DRC marker.

@@ -276,6 +276,26 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 0 router markers; DRC 480
      - 412,790
+   * - F4
+     - ``pcg_lane``
+     - GDS and sign-off
+     - L21 with the fixes of F3 (commit 154a8ad)
+     - +0.090 (sign-off)
+     - 0.00
+     - +0.033
+     - 0
+     - 0 router markers; DRC 0
+     - 409,586
+   * - F5
+     - ``pcg_lane``
+     - sign-off
+     - F4's database, pending rows removed, figures recorded: SIGNOFF PASS
+     - +0.090 (sign-off)
+     - 0.00
+     - +0.033
+     - 0
+     - 0 router markers; DRC 0
+     - 409,586
    * - T2
      - ``nufenen_pcg``
      - placement

@@ -122,6 +122,12 @@ to = ["u_reset.u_mgmt_sync.stages"]
 modes = ["func", "bist"]
 reason = "asserted asynchronously and released through a two-flop synchronizer on mgmt_clk"
 
+# The spike link's format leaves bits 23:16 unused.
+[[allow]]
+what = "unread_input"
+names = ["spike_data[16]", "spike_data[17]", "spike_data[18]", "spike_data[19]", "spike_data[20]", "spike_data[21]", "spike_data[22]", "spike_data[23]"]
+reason = "bits 23:16 of a spike word carry nothing, as the interface specifies"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
