@@ -86,7 +86,7 @@ The plan was reviewed before design work by reading the requirements and the pla
      - serious
      - The top's drain input register sits at the east edge, 2,534 um from lane 0's east side, and the drained word of lane 0 starts in a strip up to 690 um west of the column. Both the request and the returned word then cross the die in one cycle each, with no spare edge, and the east-edge registers are clocked 4.7 mm from the clock pin.
      - The lane's pin sides are stated (drain and scan on the south edge below the column). The path budgets and the insertion delay of the east-edge registers are not yet derived together.
-     - Open: the top's placed timing (T2) includes these paths, but no routed run does
+     - Run T4: the drain paths pass setup at sign-off, and the drain front end's port registers sit 0.63 ns after the mean clock (listed in the pending misses)
    * - D2
      - serious
      - With pairs {0, 1} and {2, 3}, words 5 and 7 share row 1 and the bank position within their pairs. A pair that takes the shared op stream without its pair select turns "update 5, update 7" into 2 in word 7, and "update 5, drain 7" returns 1. The pipeline model has one pipeline and the bench had no such pair of words.

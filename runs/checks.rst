@@ -1,7 +1,7 @@
 Scan shift and four-state checks
 ================================
 
-Two of the project's own checks run outside CI from ``make checks``. Only the scan shift has run on a routed netlist, the lane's of run F1, since the top does not route.
+The project's own checks run outside CI from ``make checks``. On the routed lane of F4 and the routed top of T4, the scan shift passed all 4 lane chains (209 s) and all 20 top chains with the lane linked in (1,020 s), and the four-state reset simulation passed.
 
 Four-state reset simulation
 ---------------------------

@@ -306,9 +306,29 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - not routed
      - not routed
      - 134,039
+   * - T3
+     - ``nufenen_pcg``
+     - GDS and sign-off (stopped in DRC)
+     - upright lanes (commit 154a8ad), top placement density 0.3
+     - -0.25 (sign-off)
+     - -0.25
+     - -0.32 at the slow corner
+     - 0
+     - 0 router markers; DRC not ended
+     - not recorded
+   * - T4
+     - ``nufenen_pcg``
+     - GDS and sign-off (DRC not ended)
+     - T3 with the descriptor gate's buffers kept (commit cb00202)
+     - -0.216 (sign-off)
+     - -0.22
+     - met
+     - 0
+     - 0 router markers; DRC not ended
+     - not recorded
 
 Synthesis S2 (``synth -noabc``, Q = 6) gives the cell counts: lane 16,612 without buffers and ties (19,404 with its 2,791 tie cells), top 2,638 (3,823). Hold at placement is with ideal clocks and is not judged before the clock tree.
 
 Synthesis S3, with one datapath per bank pair, gives the lane 18,777 cells without buffers and ties (21,759 with them) and 2,469 flops. L6 to L15 and T2 are on S3. The lanes of T1 and earlier runs had the outline 743.04 x 1,379.70 um.
 
-See ``lane_adders.rst`` for L1 to L4, ``lane_repair.rst`` for L5, ``lane_route.rst`` for C1 and R1, ``lane_floorplan.rst`` for L6 to L15, and ``lane_upright.rst`` for L16 to L21 and the sign-off runs F3 and F4. ``lane_first_pass.rst`` has F1 and F2, and ``checks.rst`` the scan shift and four-state checks.
+See ``lane_adders.rst`` for L1 to L4, ``lane_repair.rst`` for L5, ``lane_route.rst`` for C1 and R1, ``lane_floorplan.rst`` for L6 to L15, ``lane_upright.rst`` for L16 to L21 and the sign-off runs F3 to F5, and ``top_route.rst`` for T3 and T4. ``lane_first_pass.rst`` has F1 and F2, and ``checks.rst`` the scan shift and four-state checks.

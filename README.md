@@ -4,22 +4,22 @@ Nufenen-PCG is the procedural connectivity generator of a neuromorphic chip, in 
 
 ![Placed top level](runs/pictures/nufenen_pcg_place.png)
 
-The design is **not signed off**. The lane routes clean and passes every sign-off check (run F5). The top routes to GDS and its full sign-off run (T4) leaves the misses listed in `signoff/pending`. The RTL is frozen (see below).
+The design is **not signed off**. The lane routes clean and passes every sign-off check (run F5). The top routes clean to GDS. Its full sign-off run (T4) passed every check it reached except slack, electrical and clocks, and its DRC over the merged GDS had not ended when this revision was made, so the top has no DRC result. The misses are listed in `signoff/pending`. The RTL is frozen (see below).
 
 ## Targets
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Setup and hold, lane, sign-off, every mode | met, slow and fast corners, 5% OCV | setup +0.090 ns, hold +0.033 ns | F4, F5 | 154a8ad |
-| Setup and hold, top, sign-off, every mode | met, slow and fast corners, 5% OCV | see `signoff/pending` | T4 | RUN_T4 |
-| Setup and hold across the hierarchy (project script) | met | see `signoff/pending` (`flat_timing`) | T4 | RUN_T4 |
+| Setup and hold, top, sign-off, every mode | met, slow and fast corners, 5% OCV | setup -0.216 ns at one clock gate enable, hold met | T4 | cb00202 |
+| Setup and hold across the hierarchy (project script) | met | setup -0.404 ns, hold -0.024 ns (fast corner) | T4, F5 | cb00202 |
 | Sustained rate | 3,800 synapses per 1,000 cycles | 3,976 | bench `workload` | 523c82d |
 | Spike accepted to first accumulator write | 24 cycles | 22 | bench `latency` | 523c82d |
 | Lane starting utilization | 47% | 47.2% | F4 | 154a8ad |
-| Plain channels between lanes | 60 um at most | 59.52 um | T4 | RUN_T4 |
-| Clock insertion delay from the block pin | 5.1 ns at most | see `signoff/pending` (`insertion_delay`) | T4 | RUN_T4 |
-| Static IR drop | 2.5% per rail (1.5% lane, 1.0% top) | lane 0.159% (VDD), top TOP_IR | F5, T4 | RUN_T4 |
-| Rule check (three manufacturability rules) | zero violations | lane 704, top TOP_RULES (clock trunk stubs below Metal4); no padding or reserved-track fault | F4, T4 | RUN_T4 |
+| Plain channels between lanes | 60 um at most | 59.52 um | T4 | cb00202 |
+| Clock insertion delay from the block pin | 5.1 ns at most | 0.88 to 3.49 ns over 10,910 register clock pins, lanes included (slow corner) | T4, F5 | cb00202 |
+| Static IR drop | 2.5% per rail (1.5% lane, 1.0% top) | lane 0.159% (VDD); top passes its 1.0% in T4 | F5, T4 | cb00202 |
+| Rule check (three manufacturability rules) | zero violations | lane 704, top 257 (clock trunk stretches below Metal4 at buffer pins; 2 top wires on reserved tracks); no padding fault | F4, T4 | cb00202 |
 | Cells | estimates 16,000 a lane, 14,000 top | lane 18,777, top 2,638 (without buffers and ties, Q = 6) | S3 | 4083d46 |
 
 The cell counts come from `build/LEVEL/1_synth_stat.txt`. The queue depth Q = 6 was set from the first synthesis, as the depth within 4 to 16 nearest 16,000 lane cells (Q = 5 gave 15,295, Q = 8 gave 18,361). The lane has grown since, by shorter timing paths and by one accumulate datapath per pair of banks, and Q was left at 6. The top holds only the tables' logic, the register port, the fetch and the self-test controller, so it comes out far below its estimate. Nothing was added to reach either count.
@@ -35,7 +35,7 @@ The derivations are in `doc/plan.rst`, the ports and registers in `doc/interface
 
 ## RTL freeze
 
-The RTL is frozen at commit RUN_T4. The outlines above are the frozen ones: lane 769.92 x 1,417.50 um, which gives the 47% starting utilization (47.2% measured), and a die of 3,350.40 x 2,094.00 um, 7,015,738 um2. Later changes to the design are made as ECOs on the frozen database, with the RTL and scripts kept as they are.
+The RTL is frozen as of this revision, with the outlines above: lane 769.92 x 1,417.50 um, which gives the 47% starting utilization (47.2% measured), and a die of 3,350.40 x 2,094.00 um, 7,015,738 um2. Later changes to the design are made as ECOs on the frozen database, with the RTL and scripts kept as they are.
 
 ## Building and testing
 
@@ -64,6 +64,9 @@ The top reads the lane through its abstract and timing views, written from the r
 
 Every sign-off miss stands in `signoff/pending` with its figure and cause, and the project's own checks that miss stand there under keys without a colon.
 
+- The top's DRC over its merged GDS ran for more than an hour without ending, so the top has no DRC result yet.
+- Timing across the hierarchy misses by 0.4 ns of setup and 0.024 ns of hold on paths between the top and the lanes, which the top's timing views time differently from the flat netlists.
+- The top's descriptor clock gate is tapped early for the tables' read data, and its enable misses setup by 0.216 ns. The drain front end's port registers sit 0.63 ns after the mean clock arrival.
 - The rule check finds clock trunk stretches of more than 1 um on Metal2 and Metal3 where the router reaches the pins of the clock buffers, at both levels.
 - The pipeline model check still has one pipeline, not one for each pair of banks (review finding D2).
 - Mutant survivors that no port test can see on a good memory (self-test compare bits in a lane, a self-test address bit that only permutes the March order, a bank read enable that only adds unused reads, a saturation compare bit that cannot change its result, a free-slot search bit that the credits make unreachable) are left as survivors. A failing memory needs a planted fault case, which is not written.
