@@ -62,7 +62,10 @@ $(STAMPS)/place_%: flow/lib.tcl flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINT
 $(STAMPS)/cts_%: flow/lib.tcl flow/cts.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 
-$(STAMPS)/groute_%: flow/lib.tcl flow/groute.tcl FORCE
+$(STAMPS)/groute_%: flow/lib.tcl flow/groute.tcl flow/route_settings.tcl flow/clock_arrivals.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/retime_nufenen_pcg: flow/lib.tcl flow/retime.tcl flow/route_settings.tcl flow/clock_arrivals.tcl FORCE
 	$(stamp)
 
 $(STAMPS)/droute_%: flow/lib.tcl flow/droute.tcl FORCE
@@ -97,6 +100,12 @@ build/%/6_cts.odb: build/%/5_place.odb $(STAMPS)/cts_%
 
 # ALLOW_CONGESTION=1 and DROUTE_ITERATIONS take a congested level on to GDS
 # for a first sign-off run.
+# The top's south strip clock branches are moved on a trial global route
+# in a session of their own before the route stage.
+build/nufenen_pcg/6_retime.odb: build/nufenen_pcg/6_cts.odb $(STAMPS)/retime_nufenen_pcg
+	LEVEL=nufenen_pcg $(OPENROAD) -log $(@D)/6_retime.log flow/retime.tcl
+
+build/nufenen_pcg/7_groute.odb: build/nufenen_pcg/6_retime.odb
 build/%/7_groute.odb: build/%/6_cts.odb $(STAMPS)/groute_%
 	LEVEL=$* ALLOW_CONGESTION=$(ALLOW_CONGESTION) $(OPENROAD) -log $(@D)/7_groute.log flow/groute.tcl
 
@@ -125,7 +134,7 @@ build/nufenen_pcg/9_final.gds: build/nufenen_pcg/9_final.odb build/pcg_lane/9_fi
 # and the stamps must stay for a kept build folder to be reused.
 .SECONDARY:
 .PRECIOUS: build/%/1_synth.v build/%/2_floorplan.odb build/%/3_scan.odb build/%/4_pdn.odb build/%/5_place.odb \
-    build/%/6_cts.odb build/%/7_groute.odb build/%/8_droute.odb build/%/9_final.odb $(STAMPS)/%
+    build/%/6_cts.odb build/%/6_retime.odb build/%/7_groute.odb build/%/8_droute.odb build/%/9_final.odb $(STAMPS)/%
 
 # The settings file is committed with its generator and made again only when
 # its content would change.
@@ -255,5 +264,8 @@ build/%/5_place.png: build/%/5_place.odb scripts/layout_picture.py flow/write_de
 	LEVEL=$* $(OPENROAD) -log $(@D)/write_def.log flow/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(@D)/5_place.def $@ $(if $(filter nufenen_pcg,$*),build/pcg_lane/pcg_lane.lef)
 
+build/%/9_final.png: build/%/9_final.odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --routed $(@D)/9_final.def $@ $(if $(filter nufenen_pcg,$*),build/pcg_lane/pcg_lane.lef)
+
 .PHONY: pictures
-pictures: build/pcg_lane/5_place.png build/nufenen_pcg/5_place.png
+pictures: build/pcg_lane/5_place.png build/nufenen_pcg/5_place.png build/pcg_lane/9_final.png build/nufenen_pcg/9_final.png

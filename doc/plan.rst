@@ -315,7 +315,9 @@ The die is as wide as four lanes, three channels and a margin of one strap pitch
    * - South strip
      - 80.64 um
 
-The keep-out for the process monitor and its ESD clamp is blocked for placement and every routing layer. The south strip below the lanes holds rows, so the drain front end stands there beside the drain pins at the east end, and the self-test and scan pins' first cells beside theirs. The band holds the three tables against the north edge with their pins facing south (population table, then the two descriptor halves) and the top's own logic. Spike, register port, the management clock and the resets enter on the west edge within the band. The core clock enters on the north edge above the middle of the lane row, where its tree's root lies, so the tree reaches the lanes, the band and the south strip without a trunk from the west edge. The drain pins sit on the east edge beside the south strip, on Metal3 and Metal5, and scan and self-test pins on the south edge.
+The keep-out for the process monitor and its ESD clamp is blocked for placement and every routing layer. The south strip below the lanes holds rows, so the drain front end stands there beside the drain pins at the east end, and the self-test and scan pins' first cells beside theirs. The band holds the three tables against the north edge with their pins facing south (population table, then the two descriptor halves) and the top's own logic. Spike, register port, the management clock and the resets enter on the west edge within the band. The core clock enters on the north edge above the middle of the lane row, where its tree's root lies, so the tree reaches the lanes, the band and the south strip without a trunk from the west edge. The drain pins sit on the east edge beside the south strip, on Metal3 and Metal5, and scan and self-test pins on the south edge. The drain's idle flag is the exception: its register takes its inputs from the band and is read there by the self-test and the status register, so its pin stands on the east edge beside the band, between the east lane and the keep-out, with its register beside it.
+
+The top's register tree has all its nodes in the band, so a leaf in the south strip hangs on a branch that runs down a channel. A stage between the clock tree and the global route moves each such branch that comes more than 0.25 ns after the mean register up the tree, to a node earlier by its lateness, on the parasitics of a trial global route, takes out the tree stage's hold buffers for the route stage to put in again, and gives each register clock pin more than 500 um from its driver a buffer of its own.
 
 Each lane takes the descriptor and self-test buses, its clock, its reset and its number on its north edge, 143 to 248 um from its west side. In the east lane that window ends 9 um short of the keep-out, so every lane reaches it from the band. Each lane input, and each gate of the top that a lane output drives, has an antenna diode beside it, since the lane's abstract carries no antenna areas.
 

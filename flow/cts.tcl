@@ -183,7 +183,15 @@ report_clock_skew -hold -scenes fast
 report_corners "cts: before repair"
 
 # TIMING REPAIR
-repair_timing -setup -setup_margin 0.05
+# The top keeps 0.2 ns of setup margin, since its long nets read up to 0.4 ns
+# slower once extracted (run T4). Its slews and loads are repaired here with
+# a margin of a fifth, since once extracted a table's data pin read 0.716 ns
+# against its limit of 0.595 ns, and the descriptor gate's enable 2.574 ns
+# against 2.507 ns (run T4).
+if {$level eq "nufenen_pcg"} {
+    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 250
+}
+repair_timing -setup -setup_margin [dict get {pcg_lane 0.05 nufenen_pcg 0.2} $level]
 
 remove_chained_rebuffers cts -placement
 

@@ -77,6 +77,55 @@ foreach inst $tables {
 # between the tables.
 cut_rows -halo_width_x 0.96 -halo_width_y 0 -row_min_width [expr {$strap_pitch + 2.2}]
 
+# The tables' n-well reaches 0.23 um below their outline, and a row's cells
+# carry theirs 0.39 um above the row. In run T4 the row right below the
+# tables left 1.57 um of p-well between the two, against 1.8 (NW.b1). The
+# rows below the tables therefore stop 3 um short of the outline, as the
+# lane's rows do beside its banks. Every row that reaches into that band is
+# cut across the tables' span and 3 um beyond its east end, where a row's
+# corner came 1.795 um from the east table's well (run T5), and its two ends
+# are kept if wide enough.
+proc cut_rows_in {x_low y_low x_high y_high min_width} {
+    set block [ord::get_db_block]
+    set cut 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= [dbu $y_low] || [$box yMin] >= [dbu $y_high] ||
+            [$box xMax] <= [dbu $x_low] || [$box xMin] >= [dbu $x_high]} {
+            continue
+        }
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set row_y [$box yMin]
+        set pieces {}
+        set west_sites [expr {([dbu $x_low] - [$box xMin]) / $site_width}]
+        if {$west_sites * $site_width >= [dbu $min_width]} {
+            lappend pieces [list [$box xMin] $west_sites]
+        }
+        set east_start [expr {[$box xMin] + (([dbu $x_high] - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        set east_sites [expr {([$box xMax] - $east_start) / $site_width}]
+        if {$east_sites * $site_width >= [dbu $min_width]} {
+            lappend pieces [list $east_start $east_sites]
+        }
+        odb::dbRow_destroy $row
+        set index 0
+        foreach piece $pieces {
+            lassign $piece x sites
+            odb::dbRow_create $block ${name}_cut$index $site $x $row_y $orient HORIZONTAL $sites $site_width
+            incr index
+        }
+        incr cut
+    }
+    return $cut
+}
+set table_well_halo 3.0
+set table_floor [expr {$core_top - [microns [[[lindex $tables 0] getMaster] getHeight]]}]
+set table_east [expr {$x - $table_gap + $table_well_halo}]
+set cut [cut_rows_in 0 [expr {$table_floor - $table_well_halo}] $table_east $table_floor [expr {$strap_pitch + 2.2}]]
+puts "floorplan: $cut rows cut $table_well_halo um below the tables"
+
 # KEEP-OUT
 # The north-east square is the chip's, so it takes no cell and no wire of
 # any layer.
@@ -98,7 +147,6 @@ reserve_spike_tracks
 # the south strip, on Metal3 and Metal5, since east of the lanes no row is
 # wide enough for its front end. Scan and self-test use the south edge. The
 # clocks come in on Metal4 or Metal5 for the clock layer rule.
-set table_floor [expr {$core_top - [microns [[[lindex $tables 0] getMaster] getHeight]]}]
 set west_low [expr {$band_floor + 10.0}]
 set west_high [expr {$table_floor - 10.0}]
 set middle [expr {($west_low + $west_high) / 2}]
@@ -113,7 +161,22 @@ if {[reserved_track $clock_x]} {
 }
 place_pin -pin_name core_clk -layer Metal4 -location [list $clock_x [expr {$die_height - 0.5}]] -pin_size {0.2 1.0}
 set_io_pin_constraint -pin_names [get_ports {spike_* reg_* core_rst_n mgmt_rst_n}] -region left:$west_low-$west_high
-set_io_pin_constraint -pin_names [get_ports drain_*] -region right:4-[expr {$lane_y - 4.0}]
+# The drain's idle flag is made in the band from the lanes' credits, the
+# bus and the fetch stage, and read there by the self-test and the status
+# register, so its pin stands on the east edge beside the band, between the
+# east lane and the keep-out, and its register beside the pin (flow/place.tcl).
+# Beside the other drain pins it lay 4.5 mm from its register, with two
+# crossings of the lane row either side of it, and missed its 3.75 ns output
+# budget by 0.76 ns at global route.
+place_pin -pin_name drain_idle -layer Metal3 \
+    -location [list [expr {$die_width - 0.5}] [snap [expr {$band_floor + 10.0}] 0.42]] -pin_size {1.0 0.2}
+set drain_pins {}
+foreach port [get_ports drain_*] {
+    if {[get_name $port] ne "drain_idle"} {
+        lappend drain_pins $port
+    }
+}
+set_io_pin_constraint -pin_names $drain_pins -region right:4-[expr {$lane_y - 4.0}]
 set_io_pin_constraint -pin_names [get_ports {scan_* bist_*}] -region bottom:*
 place_pins -hor_layers {Metal3 Metal5} -ver_layers Metal2 -min_distance 1 -min_distance_in_tracks
 

@@ -1,7 +1,9 @@
 source flow/lib.tcl
 set level $::env(LEVEL)
 read_level_kit $level
-read_db build/$level/6_cts.odb
+# The top reads the tree stage's database with its south strip's clock
+# branches moved (flow/retime.tcl).
+read_db build/$level/[dict get {pcg_lane 6_cts nufenen_pcg 6_retime} $level].odb
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 set_kit_rc
@@ -71,19 +73,8 @@ if {[llength [insts_of_master pcg_lane]] > 0} {
 }
 
 # GLOBAL ROUTE
-# Metal1 holds the pins and rails and Metal2 their access, so both keep most
-# of their tracks free of global routes. Detailed routing then takes under
-# half the time of a flat adjustment. The lane's logic is tall and narrow,
-# and its vertical tracks need more than half of Metal2, above all under its
-# 125 north pins, which share 105 um of its edge. At the top the 142 drain
-# pins leave one corner westward, so Metal3 keeps more of its tracks there.
-set adjustments [dict get {
-    pcg_lane {Metal1 0.8 Metal2 0.4 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-    nufenen_pcg {Metal1 0.8 Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
-} $level]
-dict for {layer adjustment} $adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/route_settings.tcl
+apply_route_adjustments $level
 
 # An overflow stops the run here, with the congestion report for the cause,
 # unless ALLOW_CONGESTION is set for a first pass that is meant to reach GDS
@@ -102,15 +93,21 @@ report_corners "route: global route"
 # TIMING REPAIR
 # Slack reads worse on the global routes than on the placement estimates of
 # the tree stage, so setup and hold are repaired again here, and the nets of
-# moved or new cells are routed again.
+# moved or new cells are routed again. The top keeps 0.2 ns of setup margin,
+# since its long nets read up to 0.4 ns slower once extracted (run T4).
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05
+set setup_margin [dict get {pcg_lane 0.05 nufenen_pcg 0.2} $level]
+repair_timing -setup -setup_margin $setup_margin
 remove_chained_rebuffers route -global_routing
 repair_timing -hold -hold_margin 0.04
 detailed_placement -max_displacement {500 800}
 global_route -end_incremental -congestion_report_file build/$level/7_congestion_repair.rpt {*}$congestion_args
 estimate_parasitics -global_routing
 report_corners "route: after timing repair"
+if {$level eq "nufenen_pcg"} {
+    source flow/clock_arrivals.tcl
+    report_south_leaves core_clk [microns [[[lindex [insts_of_master pcg_lane] 0] getBBox] yMin]] route
+}
 
 # ANTENNAS
 # A first pass over a congested route skips the repair, whose incremental

@@ -38,9 +38,11 @@ lift_spike_tracks
 pdngen
 
 # LANE STRAPS
-# The grid generator stops the core straps at every macro and builds none on
-# a lane's supply pins, so each pin gets a strap of the same width from the
-# lane's south edge to its north edge, which overlaps the core straps at both.
+# The grid generator stops the core straps 0.13 um short of every macro and
+# builds none on a lane's supply pins, so each pin gets a strap of the same
+# width that runs 1 um past the lane's south and north edges and so overlaps
+# the core straps at both (else TopMetal1 spacing, TM1.b, breaks in each gap).
+set overlap [dbu 1.0]
 set block [ord::get_db_block]
 set top_layer [[ord::get_db_tech] findLayer TopMetal1]
 foreach inst [insts_of_master pcg_lane] {
@@ -55,8 +57,8 @@ foreach inst [insts_of_master pcg_lane] {
         foreach mpin [$mterm getMPins] {
             foreach shape [$mpin getGeometry] {
                 if {[$shape getTechLayer] eq $top_layer} {
-                    odb::dbSBox_create $swire $top_layer [expr {$origin_x + [$shape xMin]}] [$box yMin] \
-                        [expr {$origin_x + [$shape xMax]}] [$box yMax] STRIPE
+                    odb::dbSBox_create $swire $top_layer [expr {$origin_x + [$shape xMin]}] [expr {[$box yMin] - $overlap}] \
+                        [expr {$origin_x + [$shape xMax]}] [expr {[$box yMax] + $overlap}] STRIPE
                 }
             }
         }

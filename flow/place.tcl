@@ -80,6 +80,61 @@ if {$level eq "pcg_lane"} {
 foreach inst $anchored {
     $inst setPlacementStatus PLACED
 }
+# PINNED REGISTERS
+# The drain's idle flag drives its pin on the east edge beside the band
+# (flow/floorplan_nufenen_pcg.tcl). Its inputs and its other loads lie 3 mm
+# west in the band, where the placer leaves the register, and the output
+# path then missed its 3.75 ns budget. After global placement the register
+# and the buffers between it and the pin are set beside the pin, and
+# detailed placement later finds them sites there. Its inputs have a whole
+# cycle for the way.
+if {$level eq "nufenen_pcg"} {
+    set core [$block getCoreArea]
+    foreach name {drain_idle} {
+        set bterm [$block findBTerm $name]
+        set chain {}
+        set net [$bterm getNet]
+        while {$net ne "NULL"} {
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL"} {
+                error "place: the pin $name has no driver"
+            }
+            lappend chain $driver
+            set master [[$driver getMaster] getName]
+            if {[string match sg13g2_sdf* $master]} {
+                break
+            }
+            if {![string match sg13g2_buf_* $master]} {
+                error "place: the pin $name is driven by $master, not by a register"
+            }
+            set net NULL
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+        }
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set row [dbu $rules_row_height]
+        set x [expr {[$core xMax] - [dbu 30.0]}]
+        set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
+        lassign [[lindex $chain end] getLocation] old_x old_y
+        foreach inst $chain {
+            $inst setLocation $x $y
+        }
+        puts [format "place: %s and %d buffers set beside the pin %s, %.0f um from where the placer left it" \
+            [[lindex $chain end] getName] [expr {[llength $chain] - 1}] $name \
+            [microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]]
+    }
+}
+
 stitch_scan_chains
 puts "place: global placement and stitch took [expr {[clock seconds] - $start}] s"
 

@@ -1,7 +1,7 @@
 Scan shift and four-state checks
 ================================
 
-The project's own checks run outside CI from ``make checks``. On the routed lane of F4 and the routed top of T4, the scan shift passed all 4 lane chains (209 s) and all 20 top chains with the lane linked in (1,020 s), and the four-state reset simulation passed.
+The project's own checks run outside CI from ``make checks``. On the routed lane of F4 and the routed top of T4, the scan shift passed all 4 lane chains (209 s) and all 20 top chains with the lane linked in (1,020 s), and the four-state reset simulation passed. On the routed top of T7 the scan shift passed all 20 chains again (1,142 s).
 
 Four-state reset simulation
 ---------------------------
@@ -62,3 +62,24 @@ Floorplan checks
 ----------------
 
 ``scripts/check_placed.tcl`` holds a placed level to its floorplan targets, the lane's starting utilization within two points of 47% and the channels between lanes at 40 to 60 um among them. It failed on a copy of the top's placed database with one lane moved 30 um east (``FAIL  channel west of u_lane1 is 89.52 um``).
+
+Results on T7
+-------------
+
+With the lane of F5 (its parasitics extracted again by ``signoff run --only parasitics``, since the full run leaves none) and the top of T7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Timing across the hierarchy, setup, slow corner
+     - -0.787 ns in ``func`` and ``bist`` (6 endpoints: the drain's idle flag from each lane's ``drain_ready``, and ``bist_start``); ``shift`` +6.286 ns
+   * - Timing across the hierarchy, hold, fast corner
+     - -0.066 ns in every mode (15 endpoints, scan hops between registers of the top); +0.017 ns at the slow corner
+   * - Clock insertion delay, slow corner, ``func``
+     - 0.846 to 3.270 ns over 10,910 register clock pins (limit 5.1 ns), latest in ``u_lane2``
+   * - Rule check
+     - top: 163 clock trunk nets, 261 stretches below Metal4, 0 padding faults, 1 wire on a reserved track; lane (F4): 704
+
+The setup misses do not show in the top's sign-off, which times the lanes by their views. The views were written without the extracted parasitics read (see the record "Top to GDS and sign-off").

@@ -326,9 +326,29 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 0 router markers; DRC not ended
      - not recorded
+   * - T5
+     - ``nufenen_pcg``
+     - GDS and full sign-off
+     - T4 with lane straps past the lane edges, rows cut below the tables, slew margin and 0.2 ns setup margin at the top, south strip clock branches moved, idle-flag pin beside the band
+     - -0.227 (sign-off)
+     - -0.77
+     - -0.025 (sign-off)
+     - 0
+     - 0 router markers; sign-off 1 NW.b1
+     - 173,765 (sign-off)
+   * - T7
+     - ``nufenen_pcg``
+     - GDS and full sign-off
+     - T5 with the tree stage's hold buffers taken out and put in again at the route stage, buffers on far register clock pins, rows cut 3 um past the east table (8 threads)
+     - met (sign-off)
+     - 0
+     - -0.036 (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC clean (extra rules left out)
+     - 171,778 (sign-off)
 
 Synthesis S2 (``synth -noabc``, Q = 6) gives the cell counts: lane 16,612 without buffers and ties (19,404 with its 2,791 tie cells), top 2,638 (3,823). Hold at placement is with ideal clocks and is not judged before the clock tree.
 
 Synthesis S3, with one datapath per bank pair, gives the lane 18,777 cells without buffers and ties (21,759 with them) and 2,469 flops. L6 to L15 and T2 are on S3. The lanes of T1 and earlier runs had the outline 743.04 x 1,379.70 um.
 
-See ``lane_adders.rst`` for L1 to L4, ``lane_repair.rst`` for L5, ``lane_route.rst`` for C1 and R1, ``lane_floorplan.rst`` for L6 to L15, ``lane_upright.rst`` for L16 to L21 and the sign-off runs F3 to F5, and ``top_route.rst`` for T3 and T4. ``lane_first_pass.rst`` has F1 and F2, and ``checks.rst`` the scan shift and four-state checks.
+See the records "Lane adders after synthesis" for L1 to L4, "Lane timing repair at placement" for L5, "Lane clock tree and first global route" for C1 and R1, "Lane floorplan for routing" for L6 to L15, "Lane with upright banks" for L16 to L21 and the sign-off runs F3 to F5, and "Top to GDS and sign-off" for T3 and later top runs. "Lane first pass to GDS and sign-off" has F1 and F2, and "Scan shift and four-state checks" the project's own checks.

@@ -271,7 +271,9 @@ if {$level eq "pcg_lane"} {
     }
     check_side {spike_* reg_* mgmt_clk core_rst_n mgmt_rst_n} west $band_floor $die_height
     check_side {core_clk} north 0 [expr {$die_width * 5 / 6}]
-    check_side {drain_*} east 0 $band_floor
+    # The drain port stands on the east edge below the keep-out: its data
+    # pins beside the south strip, its idle flag beside the band.
+    check_side {drain_*} east 0 [expr {$die_height - $die_width / 6}]
     check_side {scan_* bist_*} south 0 $die_width
 }
 

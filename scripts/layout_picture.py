@@ -5,9 +5,16 @@ import sys
 import klayout.db as kdb
 import klayout.lay as lay
 
-# PICTURE OF A PLACED DEF
-# Arguments: DEF, PNG, then the LEF of each hardened block drawn as a box.
-def_path, png_path, block_lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+# PICTURE OF A PLACED OR ROUTED DEF
+# Arguments: [--routed] DEF, PNG, then the LEF of each hardened block drawn
+# as a box. With --routed the signal and clock wires of Metal2 to Metal5 are
+# drawn too.
+arguments = sys.argv[1:]
+routed = arguments[:1] == ["--routed"]
+if routed:
+    arguments = arguments[1:]
+def_path, png_path, block_lefs = arguments[0], arguments[1], arguments[2:]
+wire_colors = {"Metal2": 0x3070E0, "Metal3": 0x20A040, "Metal4": 0xC03030, "Metal5": 0x9040C0}
 kit = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref"
 srams = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 
@@ -25,6 +32,7 @@ lefdef.produce_regions = False
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
 view.load_layout(def_path, options, True)
 layout = view.cellview(0).layout()
 top = view.cellview(0).cell
@@ -51,8 +59,14 @@ layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current().dup()
     source = properties.source
-    properties.visible = ("BLOCK" in source) or ("OUTLINE" in source) or ("PLACEMENT_BLK" in source) or source.startswith("TopMetal1")
-    if "BLOCK" in source:
+    # Wires and pins only: the top's reserved tracks are Metal4 blockages.
+    wire = next((name for name in wire_colors if source.startswith(name + " ") or source.startswith(name + ".PIN")), None)
+    # A routed picture leaves out the cell outlines, which would hide the wires.
+    properties.visible = ("BLOCK" in source) or ("OUTLINE" in source and not routed) \
+        or ("PLACEMENT_BLK" in source) or source.startswith("TopMetal1") or (routed and wire is not None)
+    if routed and wire is not None:
+        properties.fill_color = wire_colors[wire]
+    elif "BLOCK" in source:
         properties.fill_color = 0x808080
     elif "OUTLINE" in source:
         properties.fill_color = 0x2060C0

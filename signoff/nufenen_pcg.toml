@@ -2,10 +2,14 @@ include = "signoff/nufenen_pcg.limits.toml"
 design = "design.json"
 patience = 3
 
+# The top's build folder; -D top=FOLDER judges a kept copy of a run.
+[vars]
+top = "build/nufenen_pcg"
+
 [files]
-synth = "build/nufenen_pcg/1_synth.v"
-odb = "build/nufenen_pcg/9_final.odb"
-gds = "build/nufenen_pcg/9_final.gds"
+synth = "$top/1_synth.v"
+odb = "$top/9_final.odb"
+gds = "$top/9_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -21,6 +25,15 @@ name = "pcg_lane"
 lef = "build/pcg_lane/pcg_lane.lef"
 gds = "build/pcg_lane/9_final.gds"
 lib = { slow = "build/pcg_lane/pcg_lane_slow.lib", typical = "build/pcg_lane/pcg_lane_typ.lib", fast = "build/pcg_lane/pcg_lane_fast.lib" }
+
+# The kit's extra rules are left out of the top's DRC, as at a release of
+# over 10,000 cells. Over the top's flat layout two of their decks ran for
+# more than 1 h 45 min without ending (run T4), longer than a sign-off run
+# can wait. The lane's sign-off runs them, and its GDS is the one the top
+# places four times. The main deck, the well deck and the front-end tables
+# run in full.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"

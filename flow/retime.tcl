@@ -1,0 +1,127 @@
+# SOUTH STRIP CLOCKS (top only)
+# Every node of the top's register tree stands in the band above the lanes,
+# so a leaf in the south strip below them hangs on a branch that runs 1.5 to
+# 2.5 mm down a channel. The drain port's registers there were clocked up to
+# 0.63 ns after the mean of the top's registers (run T4, where the limit is
+# 0.5 ns with macros). Each branch whose registers come more than 0.25 ns
+# late is moved up the tree, to a node whose arrival is earlier by the
+# branch's lateness and which adds at most 500 um to the wire into the
+# branch's head. The branch keeps its buffers.
+#
+# Lateness is read on a trial global route, since the placement estimates
+# of the tree stage put these branches twice as late. The moves are made in
+# a session of their own: after a move on a routed database, repair_timing
+# stopped with EST-0104 (inconsistent parasitics) in every order tried.
+source flow/lib.tcl
+set level $::env(LEVEL)
+read_level_kit $level
+read_db build/$level/6_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+set_kit_rc
+source flow/clock_arrivals.tcl
+source flow/route_settings.tcl
+
+set block [ord::get_db_block]
+set_routing_layers \
+    -signal [[odb::dbStringProperty_find $block flow_signal_layers] getValue] \
+    -clock [[odb::dbStringProperty_find $block flow_clock_layers] getValue]
+apply_padding
+apply_route_adjustments $level
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+
+set strip_top [microns [[[lindex [insts_of_master pcg_lane] 0] getBBox] yMin]]
+report_south_leaves core_clk $strip_top retime
+set moved [retime_south_branches core_clk $strip_top]
+puts "retime: $moved branches moved"
+
+# HOLD BUFFERS
+# The tree stage's hold buffers were sized against the arrivals before the
+# move. The drain's address registers, 0.6 ns earlier once moved, kept
+# 2.3 ns of delay cells on their inputs and missed setup by 0.23 ns (run
+# T5). All of them are taken out here, and the route stage repairs hold
+# again against the moved tree.
+set block [ord::get_db_block]
+set removed 0
+foreach inst [$block getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+        continue
+    }
+    set input NULL
+    set output NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            set output [$iterm getNet]
+        }
+    }
+    if {$input eq "NULL" || $output eq "NULL"} {
+        error "retime: the hold buffer [$inst getName] is not connected"
+    }
+    foreach iterm [$inst getITerms] {
+        $iterm disconnect
+    }
+    foreach iterm [$output getITerms] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    foreach bterm [$output getBTerms] {
+        $bterm disconnect
+        $bterm connect $input
+    }
+    odb::dbNet_destroy $output
+    odb::dbInst_destroy $inst
+    incr removed
+}
+puts "retime: $removed hold buffers removed"
+
+# LONG LEAF WIRES
+# The tree builder's repeaters can leave a register at the end of a long
+# wire: in run T5 the drain's ready flag sat 1.4 mm behind its last
+# repeater, with a clock slew of 322 ps at the typical corner (limit
+# 150 ps). Each register clock pin more than 500 um from the buffer that
+# drives it gets a buffer of its own halfway, kept in the south strip for a
+# register there. (Buffering every clock net again by length, with
+# repair_clock_nets, put the mean register 0.7 ns later and the south strip
+# 2 ns later.)
+# The buffers go in on placement parasitics, since those of the trial route
+# no longer match the edited nets (EST-0104).
+estimate_parasitics -placement
+set far 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    if {$distance <= 500.0} {
+        continue
+    }
+    set buffer_x [microns [expr {($x + $driver_x) / 2}]]
+    set buffer_y [microns [expr {[microns $y] < $strip_top ? $y : ($y + $driver_y) / 2}]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [$inst getName]/CLK] \
+        -location [list $buffer_x $buffer_y] -buffer_name clock_far_$far -net_name clock_far_net_$far
+    puts [format "retime: %s/CLK gets a clock buffer at (%.0f, %.0f), %.0f um from its driver" [$inst getName] \
+        $buffer_x $buffer_y $distance]
+    incr far
+}
+puts "retime: $far register clock pins far from their drivers buffered"
+
+write_db build/$level/6_retime.odb
