@@ -17,8 +17,17 @@ read_sdc constraints/${level}_func.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
+# The timer reads no parasitics from extract_parasitics alone: a view written
+# so timed the lane's wires as if they had none, and put its clock 0.48 ns
+# early at the drain's ready register (1.41 ns against 1.89 ns) and its
+# outputs about 0.76 ns early against flat timing (run T7). The extracted
+# parasitics are written out and read back before the view is written.
 if {$::env(STAGE) eq "9_final"} {
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    set spef $out/${level}_$corner.view.spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
 } else {
     set_kit_rc
     estimate_parasitics -placement
