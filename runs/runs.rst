@@ -339,7 +339,7 @@ One row per run that decided something. Slack is at the slow corner for setup an
    * - T7
      - ``nufenen_pcg``
      - GDS and full sign-off
-     - T5 with the tree stage's hold buffers taken out and put in again at the route stage, buffers on far register clock pins, rows cut 3 um past the east table (8 threads)
+     - T5 with the tree stage's hold buffers taken out and put in again at the route stage, buffers on far register clock pins, rows cut 3 um past the east table (commit 3a20888, 8 threads)
      - met (sign-off)
      - 0
      - -0.036 (sign-off)

@@ -53,7 +53,7 @@ T5's full sign-off run (the kit's extra rules left out, as below) passed 27 chec
 
 From T7 the new stage also takes out the tree stage's hold buffers, which the route stage then puts in again against the moved tree (221 removed in T7), and gives each register clock pin more than 500 um from its driver a buffer of its own halfway (3 pins). T6, with the hold buffers taken out but without the clock pin buffers, was stopped in detailed routing once T5's clock slew was understood.
 
-Run T7 (8 threads) routed with no violation after one round of antenna repair (detailed routing 55 minutes). At global route the south strip's registers came 2.62 to 3.02 ns after the clock pin against a mean of 2.79 ns. Its full ``signoff run`` (``-j 12``, with ``--record``)::
+Run T7 (flow of commit 3a20888, 8 threads) routed with no violation after one round of antenna repair (detailed routing 55 minutes). At global route the south strip's registers came 2.65 to 3.02 ns after the clock pin against a mean of 2.79 ns, and setup read -0.266 ns there (the idle flag from a lane), +0.063 ns at sign-off. Its full ``signoff run`` (``-j 12``, with ``--record``; a first run of the same database failed only on a pending DRC row left from T5)::
 
    PASS  electrical   28 of 28 items passed
    OPEN  slack        60 of 63 items passed
@@ -61,14 +61,15 @@ Run T7 (8 threads) routed with no violation after one round of antenna repair (d
    OPEN  clocks       21 of 24 items passed
            fail slew/func/typ_1p20V_25C: 171.51 ps (at most 150), u_reset.g_lane_reset[3].released$_DFF_PN0_/CLK; 1 of 999 pins over
    PASS  lvs          12 of 12 items passed
-   PASS  drc          (main deck, wells and front-end tables; the extra rules left out)
+   PASS  drc          3 of 3 items passed (main deck, wells and front-end tables; the extra rules left out)
+   SIGNOFF OPEN nufenen_pcg (not signed off): 28 passed; open: slack, clocks
    figures: setup_slack_ns=0.063356 hold_slack_ns=-0.035655 power_mw=133.1 cell_area_um2=1.7178e+05 wire_length_um=1.3379e+06
 
 Every other check passed, IR and power among them. The hold misses are scan hops between registers of the band, whose route-stage margin of 0.04 ns left too little once extracted; the slew is at a register whose leaf wire the new clock pin buffers did not reach (it was not more than 500 um from its driver).
 
 The project's checks on T7 with the lane of F5: the scan shift passed all 20 chains (1,142 s); the clock insertion delay was 0.85 to 3.27 ns over 10,910 register clock pins; the rule check found 261 clock trunk stretches below Metal4 and 1 wire on a reserved track. Timing across the hierarchy missed by 0.787 ns of setup (the drain's idle flag from each lane's ``drain_ready`` output, and ``bist_start``) and by 0.066 ns of hold (15 scan hops of the top).
 
-The setup misses come from the lane's timing views. ``flow/timing_model.tcl`` extracted the lane and wrote the views without the timer reading the extracted parasitics, so the views timed the lane's wires as if they had none: the lane's clock reaches its ``drain_ready`` register 1.41 ns after its pin in that session and 1.89 ns once the parasitics are read back, and in T7 the lane's ``drain_ready`` output leaves 2.23 ns after the lane's clock pin by the view against 2.99 ns flat. The top's tree was balanced, and its sign-off timed, against those views. The script now reads the parasitics it extracts; the top has not yet been placed and routed again against views written so.
+The setup misses come from the lane's timing views. ``flow/timing_model.tcl`` extracted the lane and wrote the views without the timer reading the extracted parasitics, so the views timed the lane's wires as if they had none: the lane's clock reaches its ``drain_ready`` register 1.41 ns after its pin in that session and 1.89 ns once the parasitics are read back, and in T7 the lane's ``drain_ready`` output leaves 2.23 ns after the lane's clock pin by the view against 2.99 ns flat. The top's tree was balanced, and its sign-off timed, against those views. The script now reads the parasitics it extracts. Written so, the lane's slow view gives ``drain_ready`` 2.43 ns after the clock pin at the lightest load (1.88 ns before) and a clock tree path of 1.68 ns (1.43 ns). The top has not yet been placed and routed again against views written so.
 
 The separate DRC run with the kit's extra rules on T5's GDS (``signoff run --only drc`` with ``decks.extra_rules = true``): its main decks found T5's one p-well marker (NW.b1) east of the east table, which T7's row cut fixes; of the six extra decks, three found nothing, the front-end extra deck and the latch-up deck had not ended after 2 h 10 min when this record was written, and one found a Metal3 area marker (M3.d, 0.114 um2) on a wire of lane 3 beside one of its north pins. That wire is the lane's own: the top's check sees the lane's metal without the lane's vias, whose Metal3 enclosures make the shape large enough in the lane's GDS, and the lane's own sign-off (F5) passes M3.d on that GDS.
 
