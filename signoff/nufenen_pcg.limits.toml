@@ -58,3 +58,9 @@ min = 3800
 [[goal]]
 figure = "bench_spike_to_write_cycles"
 max = 24
+
+# Outline at RTL freeze: 3,350.40 x 2,094.00 um (1.6:1), from the lane
+# outline at 47% starting utilization, four lanes, the keep-out and the band.
+[[goal]]
+figure = "die_area_um2"
+max = 7015800

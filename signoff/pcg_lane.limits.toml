@@ -20,3 +20,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# Outline at RTL freeze: 769.92 x 1,417.50 um, which starts the lane's cells
+# at 47% of its free rows.
+[[goal]]
+figure = "die_area_um2"
+max = 1091400
