@@ -105,6 +105,11 @@ module xstate_tb;
     names[11] = "pcg_lane.bist_fail";
   end
 
+  // MACRO CONTROL PINS
+  // The script writes the pin list of each run, so that the RTL and the
+  // flattened netlists are each probed under their own instance names.
+  `include "xstate_macro_pins.svh"
+
   // CLOCKS
   initial begin
     core_clk = 1'b0;
@@ -126,6 +131,10 @@ module xstate_tb;
   int first_unknown [CONTROLS];
   int last_unknown [CONTROLS];
   real first_time [CONTROLS];
+  int pin_unknown_count [MACRO_PINS];
+  int pin_first_unknown [MACRO_PINS];
+  int pin_last_unknown [MACRO_PINS];
+  real pin_first_time [MACRO_PINS];
 
   always @(negedge core_clk or negedge mgmt_clk) begin
     if (window && edges >= OPEN_EDGES) begin
@@ -138,6 +147,16 @@ module xstate_tb;
           end
           unknown_count[index]++;
           last_unknown[index] = edges;
+        end
+      end
+      for (int index = 0; index < MACRO_PINS; index++) begin
+        if ($isunknown(macro_pins[index])) begin
+          if (pin_unknown_count[index] == 0) begin
+            pin_first_unknown[index] = edges;
+            pin_first_time[index] = $realtime;
+          end
+          pin_unknown_count[index]++;
+          pin_last_unknown[index] = edges;
         end
       end
     end
@@ -175,6 +194,9 @@ module xstate_tb;
     samples = 0;
     for (int index = 0; index < CONTROLS; index++) begin
       unknown_count[index] = 0;
+    end
+    for (int index = 0; index < MACRO_PINS; index++) begin
+      pin_unknown_count[index] = 0;
     end
 
     // Both resets low and every input known from time zero.
@@ -235,6 +257,16 @@ module xstate_tb;
         $display("FAIL %s %s: X or Z in %0d of %0d samples, edges %0d to %0d after release, first at %.2f ns",
                  label, names[index], unknown_count[index], samples, first_unknown[index],
                  last_unknown[index], first_time[index]);
+      end
+    end
+    for (int index = 0; index < MACRO_PINS; index++) begin
+      if (pin_unknown_count[index] == 0) begin
+        $display("PASS %s %s: known in all %0d samples, edges %0d to %0d after release, ends at %b",
+                 label, macro_names[index], samples, OPEN_EDGES, edges, macro_pins[index]);
+      end else begin
+        $display("FAIL %s %s: X or Z in %0d of %0d samples, edges %0d to %0d after release, first at %.2f ns, ends at %b",
+                 label, macro_names[index], pin_unknown_count[index], samples, pin_first_unknown[index],
+                 pin_last_unknown[index], pin_first_time[index], macro_pins[index]);
       end
     end
     if (cleared) begin

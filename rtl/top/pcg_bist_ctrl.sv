@@ -176,9 +176,18 @@ module pcg_bist_ctrl
   end
 
   // COMMAND BUS
+  // The write flag is reset, since it drives the test write and read
+  // enables of every macro and those must be known outside the test.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_write <= 1'b0;
+    end else if (state == MARCH) begin
+      bist_write <= op_write;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == MARCH) begin
-      bist_write <= op_write;
       bist_port <= phase;
       bist_addr <= descending ? ~count : count;
       bist_data <= op_data;
