@@ -2,9 +2,11 @@ include = "signoff/nufenen_pcg.limits.toml"
 design = "design.json"
 patience = 3
 
-# The top's build folder; -D top=FOLDER judges a kept copy of a run.
+# The build folders; -D top=FOLDER and -D lane=FOLDER judge kept copies of
+# runs.
 [vars]
 top = "build/nufenen_pcg"
+lane = "build/pcg_lane"
 
 [files]
 synth = "$top/1_synth.v"
@@ -22,9 +24,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "pcg_lane"
-lef = "build/pcg_lane/pcg_lane.lef"
-gds = "build/pcg_lane/9_final.gds"
-lib = { slow = "build/pcg_lane/pcg_lane_slow.lib", typical = "build/pcg_lane/pcg_lane_typ.lib", fast = "build/pcg_lane/pcg_lane_fast.lib" }
+lef = "$lane/pcg_lane.lef"
+gds = "$lane/9_final.gds"
+lib = { slow = "$lane/pcg_lane_slow.lib", typical = "$lane/pcg_lane_typ.lib", fast = "$lane/pcg_lane_fast.lib" }
 
 # The kit's extra rules are left out of the top's DRC, as at a release of
 # over 10,000 cells. Over the top's flat layout two of their decks ran for
@@ -146,3 +148,12 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# The self-test with a stuck read data bit in a lane bank and in each kind
+# of table. It forces a macro output through a probe bound into the kit's
+# macros, so it runs beside the bench and not in the gate simulations.
+[[extra_bench]]
+top = "nufenen_pcg_tb"
+files = ["tb/pcg_model_pkg.sv", "tb/nufenen_pcg_tb.sv", "tb/pcg_stuck_probes.sv"]
+plusargs = ["+test=bist_fault"]
+timescale = "1ns/1ps"

@@ -1,10 +1,14 @@
 include = "signoff/pcg_lane.limits.toml"
 design = "designs/pcg_lane.json"
 
+# The lane's build folder; -D lane=FOLDER judges a kept copy of a run.
+[vars]
+lane = "build/pcg_lane"
+
 [files]
-synth = "build/pcg_lane/1_synth.v"
-odb = "build/pcg_lane/9_final.odb"
-gds = "build/pcg_lane/9_final.gds"
+synth = "$lane/1_synth.v"
+odb = "$lane/9_final.odb"
+gds = "$lane/9_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -55,3 +59,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# The self-test with a stuck read data bit in two banks of the lane. It
+# forces a macro output through a probe bound into the kit's macros, so it
+# runs beside the bench and not in the gate simulations.
+[[extra_bench]]
+top = "nufenen_pcg_tb"
+files = [
+    "rtl/common/pcg_reset_sync.sv",
+    "rtl/common/pcg_sram_1p_256x32.sv",
+    "rtl/common/pcg_sram_1p_256x64.sv",
+    "rtl/top/pcg_reset_ctrl.sv",
+    "rtl/top/pcg_spike_in.sv",
+    "rtl/top/pcg_fetch.sv",
+    "rtl/top/pcg_key_mix.sv",
+    "rtl/top/pcg_desc_bus.sv",
+    "rtl/top/pcg_reg_mgmt.sv",
+    "rtl/top/pcg_reg_core.sv",
+    "rtl/top/pcg_drain_front.sv",
+    "rtl/top/pcg_bist_ctrl.sv",
+    "rtl/top/nufenen_pcg.sv",
+    "tb/pcg_model_pkg.sv",
+    "tb/nufenen_pcg_tb.sv",
+    "tb/pcg_stuck_probes.sv",
+]
+plusargs = ["+test=bist_fault"]
+timescale = "1ns/1ps"

@@ -409,6 +409,36 @@ module nufenen_pcg_tb;
     end
   endfunction
 
+  // PLANTED FAULTS
+  // A probe bound into every macro forces one bit of a read data output
+  // when the bench names that macro, port and bit. Paths are compared with
+  // escapes and spaces taken out, so that the flattened names of a netlist
+  // match those of the RTL.
+  string fault_macro;                             // path below dut, empty for none
+  int fault_port;                                 // 0 for port A, 1 for port B
+  int fault_bit;
+  bit fault_value;
+  bit fault_change;                               // toggled to wake the probes
+  int fault_hits;
+  bit fault_planted;
+  bit fail_expected;                              // the last self-test ran with a stuck bit
+
+  function automatic bit fault_here(input string path, input int port, input int index);
+    string plain;
+    plain = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path.getc(i) != "\\" && path.getc(i) != " ") begin
+        plain = {plain, path.substr(i, i)};
+      end
+    end
+    if (fault_macro == "" || port != fault_port || index != fault_bit
+        || plain != {"nufenen_pcg_tb.dut.", fault_macro, ".u_stuck"}) begin
+      return 1'b0;
+    end
+    fault_hits++;
+    return 1'b1;
+  endfunction
+
   // CORE MONITOR
   bit bist_done_prev;
   bit bist_start_prev;
@@ -491,8 +521,12 @@ module nufenen_pcg_tb;
       if (bist_expect_low && bist_done) begin
         fail("bist_done high during a self-test");
       end
-      if (bist_done && bist_fail) begin
+      if (bist_done && bist_fail && !fail_expected) begin
         fail("bist_fail high after a self-test of a good design");
+      end
+      if (bist_done && !bist_fail && fail_expected) begin
+        fail($sformatf("bist_fail low after a self-test with bit %0d of port %s stuck at %b in %s", fault_bit,
+                       fault_port == 0 ? "A" : "B", fault_value, fault_macro));
       end
       if (bist_start && !bist_start_prev) begin
         bist_armed = 1'b1;
@@ -1376,6 +1410,10 @@ module nufenen_pcg_tb;
     bist_done_prev = 1'b0;
     bist_start_prev = 1'b0;
     bist_armed = 1'b0;
+    fault_macro = "";
+    fault_change = 1'b0;
+    fault_planted = 1'b0;
+    fail_expected = 1'b0;
     drain_idle_prev = 1'b0;
     idle_rise_edge = -1;
     last_accept_edge = -100;
@@ -1392,6 +1430,7 @@ module nufenen_pcg_tb;
       "geometry": test_geometry();
       "race": test_race();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "core_reset": test_core_reset();
       "mgmt_reset": test_mgmt_reset();
       "regmap": test_regmap();
@@ -2080,6 +2119,7 @@ module nufenen_pcg_tb;
         enable_known_low = 1'b1;
         drain_closed = 1'b1;
         bist_expect_low = 1'b1;
+        fail_expected = fault_planted;
         repeat (DRAIN_RETURN + 4) @(negedge core_clk);
         if (drain_pending.size() != 0) begin
           fail("drains outstanding after the ports closed for the self-test");
@@ -2276,6 +2316,107 @@ module nufenen_pcg_tb;
       set_enable(1'b1);
     end
     sweep_all();
+  endtask
+
+  // SELF-TEST WITH A FAILING MEMORY
+  task automatic plant_fault(input string macro, input int port, input int index, input bit value);
+    fault_macro = macro;
+    fault_port = port;
+    fault_bit = index;
+    fault_value = value;
+    fault_hits = 0;
+    fault_change = !fault_change;
+    core_cycles(1);
+    if (fault_hits != 1) begin
+      fail($sformatf("bit %0d of port %s in %s planted in %0d places, 1 expected", index, port == 0 ? "A" : "B",
+                     macro, fault_hits));
+    end
+    fault_planted = 1'b1;
+  endtask
+
+  task automatic clear_fault();
+    fault_macro = "";
+    fault_change = !fault_change;
+    fault_planted = 1'b0;
+    core_cycles(1);
+  endtask
+
+  // A whole self-test from idle with one read data bit stuck, then the fault is taken out again.
+  task automatic faulty_bist(input string macro, input int port, input int index, input bit value);
+    longint start_edge;
+    longint done_edge;
+    logic [31:0] status;
+    plant_fault(macro, port, index, value);
+    start_bist(start_edge);
+    core_cycles(4);
+    bist_start = 1'b0;
+    wait_bist_done(30000, done_edge);
+    $display("self-test with bit %0d of port %s stuck at %b in %s: %0d cycles, bist_fail %b", index,
+             port == 0 ? "A" : "B", value, macro, done_edge - start_edge, bist_fail);
+    check_bist_length(start_edge, done_edge, 1'b1);
+    if (bist_fail !== 1'b1) begin
+      fail($sformatf("bist_fail %b with bist_done high after a self-test with a stuck bit in %s", bist_fail, macro));
+    end
+    finish_bist();
+
+    // What a failed test leaves in the tables is not defined.
+    for (int p = 0; p < POPULATIONS; p++) begin
+      pop_known[p] = 1'b0;
+    end
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      desc_known[d] = 1'b0;
+    end
+    reg_read_word(ADDR_STATUS, status);
+    if (status[4:2] != 3'b110) begin
+      fail($sformatf("STATUS %08h after a self-test with a stuck bit in %s, BIST_FAIL and BIST_DONE expected and no BIST_RUN",
+                     status, macro));
+    end
+    reg_check(ADDR_CTRL);
+    clear_fault();
+  endtask
+
+  task automatic test_bist_fault();
+    longint start_edge;
+    longint done_edge;
+    bring_up();
+    set_descriptor(0, 0, 1024, 16'h0100, 400, 16'h0300, noise());
+    set_descriptor(1, 5, 700, 16'h0080, -90, 16'h0100, noise());
+    set_population(0, 0, 2);
+    set_population(1, 1, 1);
+    load_tables();
+    set_enable(1'b1);
+    for (int i = 0; i < 4; i++) begin
+      push_spike(spike_word(i % 2, int'(noise())), pick(10));
+    end
+    sweep_all();
+
+    // lane banks, one fault seen through port A and one through port B only
+    faulty_bist("u_lane0.u_accumulate.g_pair[1].u_pair.g_bank[1].u_sram.u_macro", 0, 0, 1'b1);
+    faulty_bist("u_lane0.u_accumulate.g_pair[0].u_pair.g_bank[0].u_sram.u_macro", 1, 31, 1'b0);
+
+    // tables
+    faulty_bist("u_fetch.u_pop_table.u_macro", 0, 9, 1'b0);
+    faulty_bist("u_fetch.u_desc_high.u_macro", 0, 63, 1'b1);
+
+    // the good memories pass the next test, which leaves the tables at zero
+    start_bist(start_edge);
+    core_cycles(4);
+    bist_start = 1'b0;
+    wait_bist_done(30000, done_edge);
+    check_bist_length(start_edge, done_edge, 1'b1);
+    finish_bist();
+    reg_check(ADDR_STATUS);
+    read_back_tables(8, 4);
+    spikes_held = 1'b1;
+    sweep_all();
+    spikes_held = 1'b0;
+    load_tables();
+    set_enable(1'b1);
+    for (int i = 0; i < 4; i++) begin
+      push_spike(spike_word(i % 2, int'(noise())), pick(10));
+    end
+    sweep_all();
+    reg_check(ADDR_SPIKES);
   endtask
 
   // CORE RESET
