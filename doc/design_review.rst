@@ -90,8 +90,8 @@ The plan was reviewed before design work by reading the requirements and the pla
    * - D2
      - serious
      - With pairs {0, 1} and {2, 3}, words 5 and 7 share row 1 and the bank position within their pairs. A pair that takes the shared op stream without its pair select turns "update 5, update 7" into 2 in word 7, and "update 5, drain 7" returns 1. The pipeline model has one pipeline and the bench had no such pair of words.
-     - The mapping is stated. Bench cases update words 5 and 7 back to back and drain either at every offset. The pipeline model is not yet rerun with two pipelines.
-     - ``hazard`` (populations 9 and 10); model open
+     - The mapping is stated. Bench cases update words 5 and 7 back to back and drain either at every offset. The pipeline model runs both pairs, each with its own pipeline and forwarding registers, and its variant without the pair select fails on "update 5, update 7".
+     - Pipeline model check (``make model``, variant without the pair select); ``hazard`` (populations 9 and 10)
    * - D3
      - minor
      - Two more queue slots at the planned Q = 8 add about 15,000 um2 of scan flops, and the lane would start at 49.1%.

@@ -113,14 +113,21 @@ An update reads its word at edge E, captures it at E+1, and writes the sum at E+
 Model checks of the accumulator ordering
 ----------------------------------------
 
-We check the update and drain ordering of one lane with two Murphi models, explored exhaustively by rumur. ``make model`` builds and runs both, together with broken variants that must fail. It fails if the planned design shows an error or if a broken variant passes.
+We check the update and drain ordering of one lane with two Murphi models, explored exhaustively by rumur. ``make model`` builds and runs both, together with broken variants that must fail, each with the error expected of it. It fails if the planned design shows an error, if a broken variant passes or stops on another error, or if a run is cut at its limit of 300 s.
 
 Pipeline model
 ~~~~~~~~~~~~~~
 
-The pipeline model steps the lane's read, add and write pipeline one ``core_clk`` edge at a time. At every edge the index stage takes an update of a word with a weight, a drain of a word, or a bubble, chosen freely. At the read edge E port A samples bank and row. The read data is captured at E + 1, and at E + 2 the sum, or zero for a drain, is written through port B. The add takes the youngest match of ``wr1`` (the write of the previous edge) and ``wr2`` (the write of the edge before), compared on bank and row. A drain returns the forwarded word.
+The pipeline model steps the lane's two read, add and write pipelines, one for each pair of banks, one ``core_clk`` edge at a time. At every edge the index stage takes an update of a word with a weight, a drain of a word, or a bubble, chosen freely, and both pairs see that op. Word bit 1 picks the pair and word bit 0 the bank within it. At the read edge E port A of the word's bank samples the row. At E + 1 the word's pair captures the read data and the other pair captures a bubble. At E + 2 the pair writes the sum, or zero for a drain, through port B. The add takes the youngest match of the pair's own ``wr1`` (its write of the previous edge) and ``wr2`` (its write of the edge before), compared on bank and row. A drain returns the forwarded word through the lane's one drain result port. Nothing stalls, and these two registers are the only bypass.
 
-A read of a word that port B writes on the same edge returns either the old or the new word, and the model tries both. A shadow sum per word follows the updates in the order of their bank reads and is zeroed by each drain read. Every drained word must equal the shadow sum at the drain's read, and every word must equal its shadow sum whenever the pipeline is empty. The model has two banks of two rows, weights 1 and 2, and words that wrap at 4, so a single lost or extra update always changes a sum.
+A read of a word that port B writes on the same edge returns either the old or the new word, and the model tries both. A shadow sum per word follows the updates in the order of their bank reads and is zeroed by each drain read. A ledger per word adds each update at its read and subtracts each drained word when it is returned. The checks are:
+
+- every drained word equals the shadow sum at its bank read,
+- drained words return in the order of their bank reads, at most one on an edge and never without a drain,
+- whenever both pipelines are empty, every word equals its shadow sum and its ledger, and every drain has returned,
+- no state is stuck other than the end of a run, after the last op has left the pipelines.
+
+The model has two pairs of two banks of two rows (eight words), weights 1 and 2, and words that wrap at 4, so a single lost or extra update always changes a sum. A run takes four updates and two drains in any order and on any words, with any number of bubbles between them. Every fault below shows within three ops, and the ops left over let a fault follow an op of the other pair or a drain.
 
 Message model
 ~~~~~~~~~~~~~
@@ -136,6 +143,8 @@ The message model covers one lane word. The step issuer, port A, the add stage, 
 Results
 ~~~~~~~
 
+The planned design shows no error in either model, so no counterexample of it needs a bench case.
+
 .. list-table::
    :header-rows: 1
 
@@ -146,28 +155,38 @@ Results
      - Result
    * - Pipeline
      - As planned
-     - 787,431
-     - 11 s
+     - 5,567,177
+     - 66 s
      - No error
    * - Pipeline
+     - No forwarding
+     - 8,228
+     - < 1 s
+     - Update lost
+   * - Pipeline
      - ``wr1`` alone
-     - 9,946
+     - 57,172
      - < 1 s
      - Update lost
    * - Pipeline
      - Older write wins
-     - 20,339
-     - < 1 s
+     - 164,585
+     - 1 s
      - Update lost
    * - Pipeline
      - Row compared without bank
-     - 1,092
+     - 6,660
      - < 1 s
      - Update of another word added
+   * - Pipeline
+     - Forwarding without the pair select
+     - 5,092
+     - < 1 s
+     - Update of the other pair's word added
    * - Message
      - As planned
      - 856,056
-     - 2 s
+     - 3 s
      - No error
    * - Message
      - Self-test entry without the idle wait
@@ -180,12 +199,12 @@ Results
      - < 1 s
      - Word not cleared at the first idle
 
-Times are for four threads. A broken variant runs on one thread, so its trace is a shortest one.
+Times are for four threads. A broken variant runs on one thread, so its trace is a shortest one. With three drains instead of two the planned pipeline model also shows no error (13,549,361 states in 233 s), which is too close to the limit for every run.
 
 Bench cases
 ~~~~~~~~~~~
 
-Each counterexample gives a bench case. The ops below are those the index stage presents at consecutive read edges, and a bubble can be any op on another word. Words 5 and 4 share row 1 and sit in banks 1 and 0. Every weight is 1 and every word starts at zero.
+Each counterexample gives a bench case. The ops below are those the index stage presents at consecutive read edges, and a bubble can be any op on another word. Words 5 and 4 share row 1 and sit in banks 1 and 0 of the first pair. Word 7 is in row 1 of bank 1 of the second pair, the same row and bank position as word 5. Every weight is 1 and every word starts at zero.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +213,10 @@ Each counterexample gives a bench case. The ops below are those the index stage 
      - Ops at consecutive read edges
      - Correct
      - Faulty
+   * - No forwarding
+     - update 5, update 5
+     - word 5 holds 2
+     - 1
    * - ``wr1`` alone
      - update 5, bubble, update 5
      - word 5 holds 2
@@ -218,8 +241,16 @@ Each counterexample gives a bench case. The ops below are those the index stage 
      - update 5, drain 4
      - drain returns 0
      - 1
+   * - No pair select
+     - update 5, update 7
+     - word 7 holds 1
+     - 2
+   * - No pair select
+     - update 5, drain 7
+     - drain returns 0
+     - 1
 
-The two ``wr1`` cases show the fault only when the macro returns the old word for a read on the edge that writes it. The simulation model of the macro must therefore return the old word or X on that edge, or the cases pass with the fault present.
+The two ``wr1`` cases show the fault only when the macro returns the old word for a read on the edge that writes it. The simulation model of the macro must therefore return the old word or X on that edge, or the cases pass with the fault present. The rows for no forwarding and no pair select are sequences that the bench's ``hazard`` run already drives (populations 7 to 10), so the two-pair model adds no bench case.
 
 The message model adds two cases at the top level. When ``bist_start`` rises within 14 cycles after a drain is accepted, before the drain's bank read, the drain must still return its words and the self-test must pass. After a core reset, a drain of every word accepted from the first cycle that ``drain_ready`` is high must return zero, including the last row the clear writes.
 
@@ -228,6 +259,10 @@ Decisions
 
 - Updates and drains are ordered by the edge of their bank read, and the shadow sums are taken at that edge.
 - The forwarding registers belong to edges, not to ops. A bubble leaves an invalid register, and a drain's zero write is forwarded like a sum.
+- A pair's registers advance on every edge, and an edge whose op belongs to the other pair counts as a bubble for them.
+- Both pairs drive the lane's one drain result port, so a drain result from each pair on one edge is an error, not a choice between them.
+- The ledger takes the word that was returned, not the expected one, so conservation is checked apart from the ordering.
+- The pipeline model is bounded by its ops, not by the word values. A free run over eight words would keep every combination of their values, and its end is needed for the stuck check.
 - In the message model, port A reads only while at most two ops wait for their writes. This stands for the fixed latency, which places the write of the op three ahead before every read. With one word the op ahead always matches, so forwarding depth is left to the pipeline model.
 - Idle at self-test entry includes drains already accepted. Their words are returned before the enables drop.
 - A core reset leaves the word undefined, and the march does too, although March C- ends on zeros. The clear that follows must therefore be shown to land before the ports open.
@@ -239,8 +274,8 @@ What the models leave out
 - Four lanes, the top's fan-out, the drain return path and its 17 edges of latency.
 - The descriptor walk and the timing of the issue slot that a drain takes. The message model gives a waiting drain priority and no more.
 - The macro's behaviour in test mode and on an edge where an enable and a test enable change together. The cycle with every enable low is a state in which any access is an error.
-- A core reset inside the pipeline model, and resets that hit the bank during the clear.
-- Larger sizes. The pipeline model stops at two banks of two rows and four values, and the message model at the budgets above.
+- A core reset, the self-test and the clear inside the pipeline model, and resets that hit the bank during the clear. Forwarding registers that hold their contents while their pair is idle pass the pipeline model (4,583,573 states), because no write outside the pipelines reaches a bank there. The valid bits that advance on every edge (finding D4 of *Nufenen-PCG design review*) are therefore not checked by it.
+- Larger sizes. The pipeline model stops at eight words, four values, four updates and two drains, and the message model at the budgets above.
 
 Clocks, resets and modes
 ------------------------
