@@ -71,6 +71,9 @@ $(STAMPS)/retime_nufenen_pcg: flow/lib.tcl flow/retime.tcl flow/route_settings.t
 $(STAMPS)/droute_%: flow/lib.tcl flow/droute.tcl FORCE
 	$(stamp)
 
+$(STAMPS)/eco_%: flow/lib.tcl flow/eco.tcl flow/extract.tcl FORCE
+	$(stamp)
+
 $(STAMPS)/final_%: flow/lib.tcl flow/final.tcl scripts/stream_gds.py FORCE
 	$(stamp)
 
@@ -112,7 +115,14 @@ build/%/7_groute.odb: build/%/6_cts.odb $(STAMPS)/groute_%
 build/%/8_droute.odb: build/%/7_groute.odb $(STAMPS)/droute_%
 	LEVEL=$* DROUTE_ITERATIONS=$(DROUTE_ITERATIONS) $(OPENROAD) -log $(@D)/8_droute.log flow/droute.tcl
 
-build/%/9_final.odb: build/%/8_droute.odb $(STAMPS)/final_%
+# The ECO stage repairs what misses on the extracted parasitics, routes the
+# patch and reports the timing it leaves, extracted again.
+build/%/8_eco.odb: build/%/8_droute.odb $(STAMPS)/eco_%
+	LEVEL=$* STAGE=8_droute $(OPENROAD) -log $(@D)/8_droute_extract.log flow/extract.tcl
+	LEVEL=$* DROUTE_ITERATIONS=$(DROUTE_ITERATIONS) $(OPENROAD) -log $(@D)/8_eco.log flow/eco.tcl
+	LEVEL=$* STAGE=8_eco $(OPENROAD) -log $(@D)/8_eco_extract.log flow/extract.tcl
+
+build/%/9_final.odb: build/%/8_eco.odb $(STAMPS)/final_%
 	LEVEL=$* $(OPENROAD) -log $(@D)/9_final.log flow/final.tcl
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -134,7 +144,7 @@ build/nufenen_pcg/9_final.gds: build/nufenen_pcg/9_final.odb build/pcg_lane/9_fi
 # and the stamps must stay for a kept build folder to be reused.
 .SECONDARY:
 .PRECIOUS: build/%/1_synth.v build/%/2_floorplan.odb build/%/3_scan.odb build/%/4_pdn.odb build/%/5_place.odb \
-    build/%/6_cts.odb build/%/6_retime.odb build/%/7_groute.odb build/%/8_droute.odb build/%/9_final.odb $(STAMPS)/%
+    build/%/6_cts.odb build/%/6_retime.odb build/%/7_groute.odb build/%/8_droute.odb build/%/8_eco.odb build/%/9_final.odb $(STAMPS)/%
 
 # The settings file is committed with its generator and made again only when
 # its content would change.
@@ -163,12 +173,13 @@ build/nufenen_pcg/2_floorplan.odb build/nufenen_pcg/5_place.odb: build/pcg_lane/
 .PHONY: handoff
 handoff: build/handoff/pcg_lane/done build/handoff/nufenen_pcg/done
 
-build/handoff/%/done: build/%/9_final.gds flow/lib.tcl flow/abstract.tcl flow/timing_model.tcl flow/handoff.tcl $(CONSTRAINTS)
+build/handoff/%/done: build/%/9_final.gds flow/lib.tcl flow/rules/manufacturing.tcl flow/handoff_abstract.tcl flow/timing_model.tcl \
+    flow/handoff.tcl $(CONSTRAINTS)
 	mkdir -p $(@D)
 	cp build/$*/9_final.gds $(@D)/$*.gds
 	cp build/$*/9_final.v $(@D)/$*.v
 	cp build/$*/9_final_power.v $(@D)/$*_power.v
-	LEVEL=$* STAGE=9_final VIEW_DIR=$(@D) $(OPENROAD) -log $(@D)/abstract.log flow/abstract.tcl
+	LEVEL=$* STAGE=9_final VIEW_DIR=$(@D) $(OPENROAD) -log $(@D)/abstract.log flow/handoff_abstract.tcl
 	for corner in slow typ fast; do \
 	    LEVEL=$* STAGE=9_final VIEW_DIR=$(@D) CORNER=$$corner $(OPENROAD) -log $(@D)/timing_model_$$corner.log \
 	        flow/timing_model.tcl || exit 1; \
@@ -226,7 +237,7 @@ model:
 # CONTINUOUS INTEGRATION
 CI_STEPS := ci-lane-function ci-top-function ci-lane-place ci-lane-early ci-lane-check ci-top-early
 SIGNOFF := signoff run -j 4
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 define ci_step
 	@mkdir -p build/ci

@@ -1,7 +1,7 @@
 source flow/lib.tcl
 set level $::env(LEVEL)
 read_level_kit $level
-read_db build/$level/8_droute.odb
+read_db build/$level/8_eco.odb
 
 # FILL
 # Decap cells are left out this late, because their Metal1 can meet the

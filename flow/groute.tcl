@@ -99,7 +99,11 @@ global_route -start_incremental
 set setup_margin [dict get {pcg_lane 0.05 nufenen_pcg 0.2} $level]
 repair_timing -setup -setup_margin $setup_margin
 remove_chained_rebuffers route -global_routing
-repair_timing -hold -hold_margin 0.04
+
+# Hold reads up to 0.08 ns better on the global routes than once extracted,
+# at the lane's endpoints within 0.1 ns of a miss (median 0.017 ns), so the
+# route stage keeps that much margin. The ECO stage repairs what is left.
+repair_timing -hold -hold_margin 0.08
 detailed_placement -max_displacement {500 800}
 global_route -end_incremental -congestion_report_file build/$level/7_congestion_repair.rpt {*}$congestion_args
 estimate_parasitics -global_routing

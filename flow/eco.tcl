@@ -1,0 +1,151 @@
+source flow/lib.tcl
+set level $::env(LEVEL)
+read_level_kit $level
+read_db build/$level/8_droute.odb
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+set_kit_rc
+
+set block [ord::get_db_block]
+set signal_layers [[odb::dbStringProperty_find $block flow_signal_layers] getValue]
+set clock_layers [[odb::dbStringProperty_find $block flow_clock_layers] getValue]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# EXTRACTED PARASITICS
+# The extraction runs in a session of its own (flow/extract.tcl), since the
+# extractor reorders the routed wires, and the router then could not read
+# them back (DRT-1010, non-orthogonal wire).
+foreach corner {slow fast} {
+    read_spef -corner $corner build/$level/8_droute_$corner.spef
+}
+
+proc report_extracted {stage} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "eco: %s, %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $stage $corner \
+            [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+            [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e9 * [sta::worst_slack_scene $scene min]}] \
+            [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+    }
+}
+report_extracted "routed"
+
+# REPAIR
+# Only endpoints that miss on the extracted parasitics are repaired. The
+# margins are small, since the timer now reads the same extraction as
+# sign-off and the patch nets are estimated on their global routes.
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+set hold_margin 0.02
+set setup_margin 0.02
+set hold_misses [expr {[sta::worst_slack_scene [sta::find_scene fast] min] < $hold_margin * 1e-9 \
+    || [sta::worst_slack_scene [sta::find_scene slow] min] < $hold_margin * 1e-9}]
+set setup_misses [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < $setup_margin * 1e-9}]
+if {!$hold_misses && !$setup_misses} {
+    puts "eco: no endpoint misses, database kept as routed"
+    write_db build/$level/8_eco.odb
+    exit
+}
+
+set cells_before [llength [$block getInsts]]
+set pins_before [net_pins $block]
+set masters_before {}
+set locked {}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
+    }
+}
+global_route -start_incremental
+if {$hold_misses} {
+    repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
+}
+if {$setup_misses} {
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -skip_buffer_removal
+}
+
+# PATCH
+# Unchanged cells stay locked while the new and resized ones are legalized.
+# Every net whose pins changed, or that reaches a new, resized or moved
+# cell, is routed again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+        lappend touched $name
+    }
+}
+set locations {}
+foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+}
+detailed_placement -max_displacement {100 40}
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement
+global_connect
+
+set pins_after [net_pins $block]
+set nets {}
+dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set nets $name 1
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$name in $touched || [dict get $locations $name] ne [$inst getLocation]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+}
+foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [llength $touched] cells new or resized, [dict size $nets] nets routed again"
+global_route -end_incremental -congestion_report_file build/$level/8_eco_congestion.rpt
+
+# DETAILED ROUTE
+set iterations [expr {[info exists ::env(DROUTE_ITERATIONS)] ? $::env(DROUTE_ITERATIONS) : 64}]
+set start [clock seconds]
+detailed_route -output_drc build/$level/8_eco_drc.rpt -droute_end_iter $iterations -verbose 1
+puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
+set rounds 0
+while {$rounds < 3 && [check_antennas] > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_route -output_drc build/$level/8_eco_drc.rpt -droute_end_iter $iterations -verbose 1
+    incr rounds
+}
+check_antennas -report_file build/$level/8_eco_antenna.rpt
+
+write_db build/$level/8_eco.odb
