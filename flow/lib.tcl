@@ -81,7 +81,9 @@ proc make_kit_tracks {} {
 }
 
 # Each reserved track is blocked over its whole length, except where a macro
-# owns the layer.
+# owns the layer across the track's whole width. The lanes' east and west
+# edges fall on reserved tracks, and a track that a lane covered by half was
+# left open beside it (run T7).
 proc reserve_spike_tracks {} {
     global rules_reserved_layer rules_reserved_pitch rules_reserved_offset rules_reserved_width
     set block [ord::get_db_block]
@@ -102,7 +104,7 @@ proc reserve_spike_tracks {} {
         }
         set spans {}
         foreach box $macros {
-            if {[$box xMin] < $center + $half && [$box xMax] > $center - $half} {
+            if {[$box xMin] <= $center - $half && [$box xMax] >= $center + $half} {
                 lappend spans [list [$box yMin] [$box yMax]]
             }
         }
