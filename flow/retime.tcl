@@ -33,6 +33,26 @@ estimate_parasitics -global_routing
 
 set strip_top [microns [[[lindex [insts_of_master pcg_lane] 0] getBBox] yMin]]
 report_south_leaves core_clk $strip_top retime
+
+# CLOCK PIN LOADS
+# A register clock pin slews slowly where its net carries much wire, as when
+# the net also runs on to a distant repeater. In run T7 a reset register hung
+# on such a net of 0.33 pF, which ran 1.2 mm on to a repeater, and its clock
+# pin slewed 171.5 ps at the typical corner (limit 150 ps). Every other net
+# of a register or clock gate pin stayed below 0.11 pF. The loads are read on
+# the trial route, before any edit, and the pins on nets over 0.15 pF are
+# buffered below.
+set heavy_load 0.15e-12
+set slow_scene [sta::find_scene slow]
+set loaded_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set net [get_nets -of_objects $pin]
+    set capacitance [$net capacitance $slow_scene max]
+    if {$capacitance > $heavy_load} {
+        lappend loaded_pins [get_full_name $pin]
+        puts [format "retime: %s on %s, %.3f pF" [get_full_name $pin] [get_full_name $net] [expr {$capacitance * 1e12}]]
+    }
+}
 set moved [retime_south_branches core_clk $strip_top]
 puts "retime: $moved branches moved"
 
@@ -77,51 +97,42 @@ foreach inst [$block getInsts] {
 }
 puts "retime: $removed hold buffers removed"
 
-# LONG LEAF WIRES
-# The tree builder's repeaters can leave a register at the end of a long
-# wire: in run T5 the drain's ready flag sat 1.4 mm behind its last
-# repeater, with a clock slew of 322 ps at the typical corner (limit
-# 150 ps). Each register clock pin more than 500 um from the buffer that
-# drives it gets a buffer of its own halfway, kept in the south strip for a
-# register there. (Buffering every clock net again by length, with
-# repair_clock_nets, put the mean register 0.7 ns later and the south strip
-# 2 ns later.)
+# LOADED CLOCK PINS
+# Each pin found above gets a buffer of its own, so that the heavy net sees
+# only a buffer input. The buffer stands beside the pin, or halfway to the
+# net's driver for a pin more than 500 um from it: in run T5 the drain's
+# ready flag sat 1.4 mm behind its last repeater. (Buffering every clock net
+# again by length, with repair_clock_nets, put the mean register 0.7 ns later
+# and the south strip 2 ns later.)
 # The buffers go in on placement parasitics, since those of the trial route
 # no longer match the edited nets (EST-0104).
 estimate_parasitics -placement
-set far 0
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
+set buffered 0
+foreach name $loaded_pins {
+    set pin [get_pins $name]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     set driver NULL
-    foreach iterm [$net getITerms] {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
         }
     }
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-        continue
-    }
     lassign [$inst getLocation] x y
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-    if {$distance <= 500.0} {
-        continue
+    set buffer_x [microns $x]
+    set buffer_y [microns $y]
+    if {$driver ne "NULL"} {
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+        if {$distance > 500.0} {
+            set buffer_x [microns [expr {($x + $driver_x) / 2}]]
+            set buffer_y [microns [expr {[microns $y] < $strip_top ? $y : ($y + $driver_y) / 2}]]
+        }
     }
-    set buffer_x [microns [expr {($x + $driver_x) / 2}]]
-    set buffer_y [microns [expr {[microns $y] < $strip_top ? $y : ($y + $driver_y) / 2}]]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [$inst getName]/CLK] \
-        -location [list $buffer_x $buffer_y] -buffer_name clock_far_$far -net_name clock_far_net_$far
-    puts [format "retime: %s/CLK gets a clock buffer at (%.0f, %.0f), %.0f um from its driver" [$inst getName] \
-        $buffer_x $buffer_y $distance]
-    incr far
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pin -location [list $buffer_x $buffer_y] \
+        -buffer_name clock_load_$buffered -net_name clock_load_net_$buffered
+    puts [format "retime: %s gets a clock buffer at (%.0f, %.0f)" $name $buffer_x $buffer_y]
+    incr buffered
 }
-puts "retime: $far register clock pins far from their drivers buffered"
+puts "retime: $buffered loaded register clock pins buffered"
 
 write_db build/$level/6_retime.odb
