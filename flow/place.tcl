@@ -81,55 +81,72 @@ foreach inst $anchored {
     $inst setPlacementStatus PLACED
 }
 # PINNED REGISTERS
-# The drain's idle flag drives its pin on the east edge beside the band
-# (flow/floorplan_nufenen_pcg.tcl). Its inputs and its other loads lie 3 mm
-# west in the band, where the placer leaves the register, and the output
-# path then missed its 3.75 ns budget. After global placement the register
-# and the buffers between it and the pin are set beside the pin, and
-# detailed placement later finds them sites there. Its inputs have a whole
-# cycle for the way.
-if {$level eq "nufenen_pcg"} {
-    set core [$block getCoreArea]
-    foreach name {drain_idle} {
-        set bterm [$block findBTerm $name]
-        set chain {}
-        set net [$bterm getNet]
-        while {$net ne "NULL"} {
-            set driver NULL
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq "NULL"} {
-                error "place: the pin $name has no driver"
-            }
-            lappend chain $driver
-            set master [[$driver getMaster] getName]
-            if {[string match sg13g2_sdf* $master]} {
-                break
-            }
-            if {![string match sg13g2_buf_* $master]} {
-                error "place: the pin $name is driven by $master, not by a register"
-            }
-            set net NULL
-            foreach iterm [$driver getITerms] {
-                if {[$iterm isInputSignal]} {
-                    set net [$iterm getNet]
-                }
+# Some port registers stand far from their pins: the drain's idle flag drives
+# its pin on the east edge beside the band (flow/floorplan_nufenen_pcg.tcl),
+# and the self-test's done and fail flags and its start sample face pins on
+# the south edge below the lanes, while their other pins lie in the band,
+# where the placer leaves them. Their port paths then missed the 3.75 ns
+# budgets (the idle flag in run T4, bist_done by 0.32 ns at the route stage
+# of run T8). After global placement each register and the buffers between
+# it and its pin are set beside the pin, and detailed placement later finds
+# them sites there, together with any buffer or inverter on the way. Their
+# other paths have a whole cycle for the way.
+proc port_chain {bterm} {
+    set name [$bterm getName]
+    set chain {}
+    set net [$bterm getNet]
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    while {$net ne "NULL"} {
+        set next {}
+        foreach iterm [$net getITerms] {
+            if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+                lappend next [$iterm getInst]
             }
         }
+        if {[llength $next] != 1} {
+            error "place: the pin $name reaches [llength $next] cells, not one register"
+        }
+        set inst [lindex $next 0]
+        lappend chain $inst
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} {
+            return $chain
+        }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            error "place: the pin $name meets $master, not a register"
+        }
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {$output ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    error "place: the pin $name reaches no register"
+}
+
+if {$level eq "nufenen_pcg"} {
+    set core [$block getCoreArea]
+    set die [$block getDieArea]
+    set row [dbu $rules_row_height]
+    foreach name {drain_idle bist_done bist_fail bist_start} {
+        set bterm [$block findBTerm $name]
+        set chain [port_chain $bterm]
         set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-        set row [dbu $rules_row_height]
-        set x [expr {[$core xMax] - [dbu 30.0]}]
+        if {[$pin_box yMin] == [$die yMin]} {
+            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set y [$core yMin]
+        } else {
+            set x [expr {[$core xMax] - [dbu 30.0]}]
+            set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        }
         set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
-        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
         set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
         lassign [[lindex $chain end] getLocation] old_x old_y
         foreach inst $chain {
             $inst setLocation $x $y
         }
-        puts [format "place: %s and %d buffers set beside the pin %s, %.0f um from where the placer left it" \
+        puts [format "place: %s and %d cells set beside the pin %s, %.0f um from where the placer left it" \
             [[lindex $chain end] getName] [expr {[llength $chain] - 1}] $name \
             [microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]]
     }

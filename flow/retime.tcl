@@ -38,21 +38,24 @@ report_south_leaves core_clk $strip_top retime
 # A register clock pin slews slowly where its net carries much wire, as when
 # the net also runs on to a distant repeater. In run T7 a reset register hung
 # on such a net of 0.33 pF, which ran 1.2 mm on to a repeater, and its clock
-# pin slewed 171.5 ps at the typical corner (limit 150 ps). Every other net
-# of a register or clock gate pin stayed below 0.11 pF. The loads are read on
-# the trial route, before any edit, and the pins on nets over 0.15 pF are
-# buffered below.
-set heavy_load 0.15e-12
+# pin slewed 171.5 ps at the typical corner (limit 150 ps), while the leaves
+# of eight registers slewed 30 to 50 ps. The pins are read on the trial
+# route, before any edit, and those over 150 ps at the slow corner, or on a
+# net over 0.25 pF, are buffered below. (The trial route reads the leaves of
+# the descriptor bus at 100 to 141 ps, which extract at under 50 ps.)
 set slow_scene [sta::find_scene slow]
 set loaded_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
     set net [get_nets -of_objects $pin]
     set capacitance [$net capacitance $slow_scene max]
-    if {$capacitance > $heavy_load} {
+    set slew [get_property $pin slew_max]
+    if {$slew > 0.150 || $capacitance > 0.25e-12} {
         lappend loaded_pins [get_full_name $pin]
-        puts [format "retime: %s on %s, %.3f pF" [get_full_name $pin] [get_full_name $net] [expr {$capacitance * 1e12}]]
+        puts [format "retime: %s on %s, %.3f pF, %.0f ps" [get_full_name $pin] [get_full_name $net] \
+            [expr {$capacitance * 1e12}] [expr {$slew * 1e3}]]
     }
 }
+
 set moved [retime_south_branches core_clk $strip_top]
 puts "retime: $moved branches moved"
 
@@ -110,9 +113,9 @@ estimate_parasitics -placement
 set buffered 0
 foreach name $loaded_pins {
     set pin [get_pins $name]
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set driver NULL
-    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    foreach iterm [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
         }
