@@ -101,9 +101,12 @@ repair_timing -setup -setup_margin $setup_margin
 remove_chained_rebuffers route -global_routing
 
 # Hold reads up to 0.08 ns better on the global routes than once extracted,
-# at the lane's endpoints within 0.1 ns of a miss (median 0.017 ns), so the
-# route stage keeps that much margin. The ECO stage repairs what is left.
-repair_timing -hold -hold_margin 0.08
+# at the lane's endpoints within 0.1 ns of a miss (median 0.017 ns), and at
+# the top 0.076 ns or more (run T7). The top keeps that much margin. The lane
+# keeps the 0.04 ns with which it was signed off, and the ECO stage repairs
+# its few endpoints beyond it (4 in run F6).
+set hold_margin [dict get {pcg_lane 0.04 nufenen_pcg 0.08} $level]
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {500 800}
 global_route -end_incremental -congestion_report_file build/$level/7_congestion_repair.rpt {*}$congestion_args
 estimate_parasitics -global_routing
