@@ -451,7 +451,7 @@ Core reset
 
 While ``core_rst_n`` is low: ``spike_ready``, ``drain_ready``, ``drain_rvalid``, ``drain_idle`` and ``bist_done`` are low, and the register port does not answer. All spikes, descriptors, steps and drains in flight are lost. The reset is released two ``core_clk`` edges after the pin rises.
 
-After the release the lanes clear all 1,024 words of their accumulators, which takes 256 cycles and a few more. Until the clear ends ``drain_ready``, ``drain_idle`` and ``STATUS.READY`` stay low.
+After the release the lanes clear all 1,024 words of their accumulators, which takes 256 cycles and a few more. Until the clear ends ``drain_ready``, ``drain_idle`` and ``STATUS.READY`` stay low. They rise three ``core_clk`` edges after the last lane ends its clear, because each lane registers its ready flag and the top samples the four flags once more before the flags of the east edge.
 
 A core reset makes both tables invalid, because a reset that falls near a clock edge can disturb a table write or read that is in progress. ``CTRL.ENABLE`` is 0 after the reset, and ``spike_ready`` stays low until software has loaded the tables again and set ``ENABLE``. Software must reload both tables after every core reset.
 

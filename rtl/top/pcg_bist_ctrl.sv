@@ -62,6 +62,7 @@ module pcg_bist_ctrl
   logic                read_landed;
   logic                expect_landed;
   logic                table_mismatch;
+  logic                table_fail_q;
   logic                lane_fail_q;
 
   // START
@@ -196,22 +197,29 @@ module pcg_bist_ctrl
 
   // TABLE COMPARE
   // A table read is sampled by the macro one edge after the command and
-  // captured one edge later, so the compare runs on captured flops.
+  // captured one edge later, so the compare runs on captured flops. Its
+  // result is registered once more before it sets bist_fail, whose register
+  // stands beside its pin on the south edge: the reduction over 160 bits and
+  // the wire across the die did not fit one cycle. The last table read lands
+  // thousands of cycles before FINISH, so the flag is settled long before
+  // bist_done rises.
   assign table_mismatch = expect_landed ? !(&{pop_read_word, desc_read_word}) : |{pop_read_word, desc_read_word};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_sent <= 1'b0;
       read_landed <= 1'b0;
+      table_fail_q <= 1'b0;
       lane_fail_q <= 1'b0;
       bist_fail <= 1'b0;
     end else begin
       read_sent <= bist_valid & !bist_write & !bist_port;
       read_landed <= read_sent;
+      table_fail_q <= read_landed & table_mismatch;
       lane_fail_q <= |lane_bist_fail;
       if ((state == IDLE) & start_rise) begin
         bist_fail <= 1'b0;
-      end else if (read_landed & table_mismatch) begin
+      end else if (table_fail_q) begin
         bist_fail <= 1'b1;
       end else if ((state == FINISH) & wait_done) begin
         bist_fail <= bist_fail | lane_fail_q;

@@ -32,8 +32,6 @@ module pcg_drain_front
   logic lanes_open;
   logic rdata_clk;
 
-  assign lanes_open = &lane_drain_ready;
-
   // INPUT REGISTER
   // These flops drive the four lanes straight across the die.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -49,8 +47,22 @@ module pcg_drain_front
   end
 
   // READY AND IDLE
-  // The spike accept term comes from the west edge, so it is the one port
-  // path that crosses the die before reaching a register.
+  // The lanes' ready flags are sampled once before they reach the flags of
+  // the east edge: from the far lane's edge to the idle register beside its
+  // pin the path missed setup by 0.73 ns in one cycle (run T9). A lane's
+  // flag falls only in reset and when a self-test starts, which closes the
+  // port through bist_run in the same cycle, so the sample only delays the
+  // rise after the clear by one cycle. The spike accept term comes from the
+  // west edge, so it is the one port path that crosses the die before
+  // reaching a register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lanes_open <= 1'b0;
+    end else begin
+      lanes_open <= &lane_drain_ready;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_ready <= 1'b0;
