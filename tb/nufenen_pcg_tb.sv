@@ -195,6 +195,8 @@ module nufenen_pcg_tb;
   longint idle_low_until;
   int min_lane_hits;
   bit mgmt_checks;
+  bit mgmt_pulse;                                 // management reset low or just released
+  longint release_edge;                           // first edge after the last core release
 
   typedef struct {
     logic [9:0] addr;
@@ -518,8 +520,11 @@ module nufenen_pcg_tb;
       if (enable_known_low && spike_ready) begin
         fail("spike_ready high while ENABLE is 0 or a self-test runs");
       end
-      if (bist_expect_low && bist_done) begin
-        fail("bist_done high during a self-test");
+      if (bist_expect_low && bist_done && reset_checks) begin
+        fail("bist_done high during a self-test, or after a core reset before a self-test ended");
+      end
+      if (mgmt_pulse && !drain_ready && !drain_closed && bist_state == BIST_NONE) begin
+        fail("drain_ready low during a management reset");
       end
       if (bist_done && bist_fail && !fail_expected) begin
         fail("bist_fail high after a self-test of a good design");
@@ -664,6 +669,19 @@ module nufenen_pcg_tb;
     core_edge++;
     drive_edge();
     monitor_edge();
+  end
+
+  // The core reset is asserted without a clock, so the outputs are sampled again just before each rising edge. A
+  // ready that fell only at the edge after the pin would let a transfer through at that edge.
+  always begin
+    @(negedge core_clk);
+    #(core_period / 2.0 - 0.1);
+    if (reset_checks && !core_rst_n) begin
+      if (spike_ready || drain_ready || drain_rvalid || drain_idle || bist_done) begin
+        fail($sformatf("core reset low %0.1f ns before an edge but spike_ready %b drain_ready %b drain_rvalid %b drain_idle %b bist_done %b",
+                       $realtime - core_fall_time, spike_ready, drain_ready, drain_rvalid, drain_idle, bist_done));
+      end
+    end
   end
 
   // MANAGEMENT MONITOR
@@ -835,6 +853,9 @@ module nufenen_pcg_tb;
     end
     if (probe_clear && value[1]) begin
       fail("STATUS.READY high during the accumulator clear");
+    end
+    if (probe_clear && ctrl_known && value != {31'd0, ctrl_enable}) begin
+      fail($sformatf("STATUS %08h during the accumulator clear after a core reset, only ENABLE may be set", value));
     end
     if ((bist_state == BIST_NONE || (probe_done[1] && !probe_done[0])) && value[2]) begin
       fail("STATUS.BIST_RUN high with no self-test running");
@@ -1301,9 +1322,18 @@ module nufenen_pcg_tb;
     ctrl_known = 1'b1;
     enable_known_low = 1'b1;
     drain_closed = 1'b1;
-    bist_expect_low = 1'b0;
+    bist_expect_low = 1'b1;
     bist_state = BIST_NONE;
     idle_low_until = -1;
+
+    // the tables and the staged words are not valid after a core reset
+    for (int p = 0; p < POPULATIONS; p++) begin
+      pop_known[p] = 1'b0;
+    end
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      desc_known[d] = 1'b0;
+    end
+    staging_known = '{1'b0, 1'b0, 1'b0};
   endtask
 
   // The pin rises between edges, the internal release follows two edges later.
@@ -1312,6 +1342,7 @@ module nufenen_pcg_tb;
     @(negedge core_clk);
     #0.7;
     core_rst_n = 1'b1;
+    release_edge = core_edge + 2;
     @(negedge core_clk);
     @(negedge core_clk);
     generation = reset_generation;
@@ -1397,7 +1428,9 @@ module nufenen_pcg_tb;
     drain_log_enable = 1'b0;
     reset_checks = 1'b0;
     reset_generation = 0;
+    release_edge = -1;
     mgmt_checks = 1'b0;
+    mgmt_pulse = 1'b0;
     probe_active = 1'b0;
     core_uncertain = 1'b0;
     access_hit_by_reset = 1'b0;
@@ -2442,6 +2475,8 @@ module nufenen_pcg_tb;
     bit aborted;
     logic [31:0] rdata;
     realtime release_time;
+    longint start_edge;
+    longint done_edge;
     bring_up();
     set_descriptor(0, 0, 2048, 16'h0080, 250, 16'h0400, noise());
     set_descriptor(1, 3, 1500, 16'h0040, -120, 16'h0100, noise());
@@ -2518,22 +2553,85 @@ module nufenen_pcg_tb;
     reg_check(12'd10);
     reload_and_run(2);
 
-    // an access in the first management cycle after the release
+    // an access in the first management cycle after the release, to CTRL so that either outcome can be read back
     core_traffic(4, 2, 30);
     core_cycles(100);
     core_reset_assert();
     core_cycles(10);
     reg_write = 1'b1;
-    reg_addr = 12'd11;
+    reg_addr = ADDR_CTRL;
     reg_wdata = 32'h0000_0001;
     reg_prepared = 1'b1;
     core_reset_release();
     core_uncertain = 1'b1;
-    reg_op(1'b1, 12'd11, 32'h0000_0001, error, rdata);
+    reg_op(1'b1, ADDR_CTRL, 32'h0000_0001, error, rdata);
     core_uncertain = 1'b0;
     $display("NOTE write in the first cycle after the core release %s", error ? "ended with reg_error" : "was executed");
-    reg_check(12'd11);
+    reg_check(ADDR_CTRL);
     reload_and_run(2);
+
+    // reset after a self-test, with spikes, drains and a write of CTRL in flight
+    start_bist(start_edge);
+    core_cycles(4);
+    bist_start = 1'b0;
+    wait_bist_done(30000, done_edge);
+    finish_bist();
+    load_tables();
+    set_enable(1'b1);
+    for (int i = 0; i < 6; i++) begin
+      push_spike(spike_word(i % 2, int'(noise())), pick(4));
+    end
+    for (int i = 0; i < 400; i++) begin
+      push_drain(pick(WORDS), 0);
+    end
+    core_cycles(80);
+
+    // The spike and the drain are offered before the release and held, so both meet its first edge.
+    fork
+      begin
+        reg_raw(1'b1, ADDR_CTRL, 32'h0000_0001, error, rdata, aborted);
+      end
+      begin
+        wait (reg_req === 1'b1);
+        #25.0;
+        if (reg_ack || drain_pending.size() == 0 || spikes_since_reset == 0 || drain_idle || !bist_done) begin
+          fail("bench: the core reset meets no write, drain and spike in flight after a self-test");
+        end
+        core_reset_now();
+        drain_log.delete();
+        drain_log_enable = 1'b1;
+        core_cycles(2);
+        push_spike(spike_word(1, 16'h0CAB), 0);
+        push_drain(9, 0);
+        core_cycles(30);
+        core_reset_release();
+        release_time = $realtime;
+      end
+    join
+    if (aborted || !error) begin
+      fail("write of CTRL cut by a core reset did not end with reg_error");
+    end
+    if (ack_rise_time < release_time) begin
+      fail("reg_ack of the cut write of CTRL rose before the core reset was released");
+    end
+    core_uncertain = 1'b1;
+    reg_check(ADDR_STATUS);
+    core_uncertain = 1'b0;
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_CTRL);
+    reg_check(ADDR_SPIKES);
+    wait_drains(2000);
+    drain_log_enable = 1'b0;
+    if (drain_log.size() != 1 || drain_log[0].addr != 10'd9 || drain_log[0].data != '0) begin
+      fail("drain offered across the core release did not return word 9 cleared");
+    end else begin
+      $display("NOTE drain offered from the first edge after the core release accepted %0d edges after it",
+               drain_log[0].accept - release_edge);
+    end
+    load_tables();
+    set_enable(1'b1);
+    sweep_all();
+    reg_check(ADDR_SPIKES);
 
     // resets among dense updates of words 0 to 7, drained from the first cycle of drain_ready
     for (int phase = 0; phase < 8; phase++) begin
@@ -2562,20 +2660,41 @@ module nufenen_pcg_tb;
   endtask
 
   // MANAGEMENT RESET
-  task automatic mgmt_reset_pulse(input int cycles);
+  task automatic mgmt_reset_pulse(input int cycles, input bit raise_request);
     int returned_before;
+    int accepted_before;
     returned_before = drains_returned;
+    accepted_before = spikes_total;
     mgmt_rst_n = 1'b0;
+    mgmt_pulse = 1'b1;
     reg_req = 1'b0;
-    mgmt_cycles(cycles);
+    // A manager keeps reg_req low in its own reset. The request is raised here anyway, and dropped before the
+    // release, to show that the block ignores it.
+    if (raise_request) begin
+      mgmt_cycles(4);
+      reg_write = 1'b1;
+      reg_addr = ADDR_CTRL;
+      reg_wdata = 32'd0;
+      @(negedge mgmt_clk);
+      reg_req = 1'b1;
+      mgmt_cycles(cycles - 12);
+      reg_req = 1'b0;
+      mgmt_cycles(6);
+    end else begin
+      mgmt_cycles(cycles);
+    end
     @(negedge mgmt_clk);
     #2.0;
     if (drains_returned == returned_before) begin
       fail("no drain returned while the management reset was low");
     end
+    if (spikes_total == accepted_before) begin
+      fail("no spike accepted while the management reset was low");
+    end
     mgmt_rst_n = 1'b1;
     @(negedge mgmt_clk);
     @(negedge mgmt_clk);
+    mgmt_pulse = 1'b0;
   endtask
 
   task automatic test_mgmt_reset();
@@ -2586,14 +2705,21 @@ module nufenen_pcg_tb;
     bring_up();
     set_descriptor(0, 0, 2048, 16'h0100, 321, 16'h0300, noise());
     set_descriptor(1, 3, 600, 0, -45, 16'h0040, noise());
+    set_descriptor(2, 64, 16, 0, 17, 16'h0010, noise());
     set_population(0, 0, 1);
     set_population(1, 1, 1);
+    set_population(2, 2, 1);
     for (int p = 20; p <= 23; p++) begin
       set_population(p, 1, 1);
     end
     load_tables();
     set_enable(1'b1);
-    core_traffic(14, 2, 0);
+
+    // a few long walks, then short ones that keep the spike port busy through every reset below
+    core_traffic(4, 2, 0);
+    for (int i = 0; i < 400; i++) begin
+      push_spike(spike_word(i % 40 == 0 ? 1 : 2, int'(noise())), pick(4));
+    end
     drain_traffic(600, 2, 512);
     mgmt_cycles(20);
 
@@ -2605,7 +2731,7 @@ module nufenen_pcg_tb;
       begin
         wait (reg_req === 1'b1);
         #25.0;
-        mgmt_reset_pulse(40);
+        mgmt_reset_pulse(40, 1'b0);
       end
     join
     if (!aborted) begin
@@ -2613,6 +2739,7 @@ module nufenen_pcg_tb;
     end
     reg_prepared_now(1'b0, 12'd0, 32'd0);
     reg_check(12'd0);
+    reg_check(ADDR_CTRL);
 
     // reset while reg_ack is high, so the write has been executed
     @(negedge mgmt_clk);
@@ -2625,7 +2752,7 @@ module nufenen_pcg_tb;
       @(negedge mgmt_clk);
     end while (!reg_ack);
     #4.0;
-    mgmt_reset_pulse(40);
+    mgmt_reset_pulse(40, 1'b0);
     pop_table[20] = 32'h0000_0177;
     reg_prepared_now(1'b1, ADDR_CTRL, 32'd1);
     reg_write_word(ADDR_CTRL, 32'd1);
@@ -2640,7 +2767,7 @@ module nufenen_pcg_tb;
       begin
         wait (reg_req === 1'b1);
         #3.0;
-        mgmt_reset_pulse(40);
+        mgmt_reset_pulse(40, 1'b0);
       end
     join
     reg_raw(1'b0, 12'd21, 32'd0, error, rdata, aborted);
@@ -2651,10 +2778,15 @@ module nufenen_pcg_tb;
     pop_table[21] = rdata;
 
     // reset with no access, then reads in the first cycle after the release
-    mgmt_reset_pulse(30);
+    mgmt_reset_pulse(30, 1'b0);
     reg_prepared_now(1'b0, ADDR_SPIKES, 32'd0);
     reg_check(ADDR_SPIKES);
     reg_check(ADDR_STATUS);
+
+    // a write of 0 to CTRL raised and dropped inside a reset is ignored
+    mgmt_reset_pulse(30, 1'b1);
+    reg_prepared_now(1'b0, ADDR_CTRL, 32'd0);
+    reg_check(ADDR_CTRL);
     sweep_all();
     reg_check(ADDR_SPIKES);
   endtask
