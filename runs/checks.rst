@@ -24,7 +24,7 @@ Four-state reset simulation
      - edge 261 after release
      - ``drain_rdata`` (128 bits)
 
-The 12 outputs are ``spike_ready``, ``reg_ack``, ``reg_error``, ``drain_ready``, ``drain_rvalid``, ``drain_idle``, ``bist_done``, ``bist_fail`` and each lane's ``desc_credit``, ``drain_ready``, ``drain_rvalid`` and ``bist_fail``. ``drain_rdata`` comes from registers without reset that load only on a drain, and it is valid only with ``drain_rvalid``. The memories' ``BIST_WEN`` and ``BIST_REN`` pins are unknown after reset, because ``bist_write`` in ``pcg_bist_ctrl`` has no reset, while ``BIST_EN`` and ``BIST_MEN`` stay low. The check does not look at memory pins, and the kit's memory model ignores an unknown enable.
+The 12 outputs are ``spike_ready``, ``reg_ack``, ``reg_error``, ``drain_ready``, ``drain_rvalid``, ``drain_idle``, ``bist_done``, ``bist_fail`` and each lane's ``desc_credit``, ``drain_ready``, ``drain_rvalid`` and ``bist_fail``. ``drain_rdata`` comes from registers without reset that load only on a drain, and it is valid only with ``drain_rvalid``. The check also samples every single-bit control input of every macro (chip selects, write and read enables, clocks, delay pins and the self-test pins of both ports), 350 pins a case, found in the netlists by hierarchy. On the RTL as frozen it failed with ``BIST_WEN`` and ``BIST_REN`` unknown on all 19 macros (140 failures, for example ``FAIL rtl u_fetch.u_pop_table.u_macro.A_BIST_WEN: X or Z in 407 of 407 samples``), because ``bist_write`` in ``pcg_bist_ctrl`` had no reset. With that flop reset to 0 it passes (rtl 363, netlist 364 items). It was also seen to fail on a lane netlist with one bank renamed and one pin connection deleted.
 
 The check was seen to fail on a copy of the RTL with ``reg_error`` moved out of its reset process (``FAIL rtl reg_error: X or Z in 407 of 407 samples``) and on a missing netlist, a truncated netlist, a netlist older than its sources and a missing simulator. It does not cover register accesses, self-test or drains after reset, and it has no delays.
 
@@ -83,3 +83,37 @@ With the lane of F5 (its parasitics extracted again by ``signoff run --only para
      - top: 163 clock trunk nets, 261 stretches below Metal4, 0 padding faults, 1 wire on a reserved track; lane (F4): 704
 
 The setup misses do not show in the top's sign-off, which times the lanes by their views. The views were written without the extracted parasitics read (see the record "Top to GDS and sign-off").
+
+Results on T10
+--------------
+
+With the lane of F6 and the top of T10 (both with their parasitics extracted by ``signoff run --only parasitics``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Four-state reset simulation
+     - PASS, rtl 363 and netlist 364 items, 29 s
+   * - Scan shift
+     - lane 4 of 4 chains (207 s), top 20 of 20 chains with the lanes linked in (921 s)
+   * - Rule check
+     - lane 704 clock, 2 padding, 0 reserved; top 286 clock, 0 padding, 0 reserved
+   * - Timing across the hierarchy
+     - setup -0.009 ns (``u_drain.lanes_open``) in ``func`` and ``bist`` at the slow corner; hold -0.024 ns on 4 endpoints (lane 0's ``drain_word_addr[7]`` and ``[9]``, ``u_spike.skid_neuron[2]``, ``u_reg_core.spike_seen``) at the fast corner in every mode; ``shift`` passes setup
+   * - Clock insertion delay
+     - 0.819 to 3.752 ns over 10,912 register clock pins (limit 5.1 ns), latest at ``desc_data[1]``
+
+Mutant survivors
+----------------
+
+The planted-fault bench (a stuck read data bit in two lane banks and in each kind of table) killed the lane's ``u_bist.command_valid`` stuck at 0 and the top's ``bist_en`` stuck at 0 in FINISH. These survive, each for the reason given:
+
+- Single-bit compare mutants of the self-test (top 5 and 29, lane 14): only a stuck bit at that exact bit, port, pair and lane shows each, and covering every bit would take about 128 self-tests in one lane, far past the bench's time budget.
+- Top 8, an address bit inverted on port B of one bank: it only changes the March order, and every row is still written and read with the same data.
+- Top 93, a clock gate's test enable stuck at 1: it only adds clock edges while the enable is low.
+- Top 102 and lane 11, a constant bit in the clear's starting row during the self-test: March C- already leaves every word at zero.
+- Top 104, a count bit stuck during FINISH: it only shortens a wait within the stated length of the test.
+- Top 16 (a saturation compare bit that cannot change its result), top 96 (a free-slot search bit that the credits make unreachable), lane 0 (a word count constant) and lane 107 (``op_valid`` without reset).
+

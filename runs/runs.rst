@@ -346,9 +346,59 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 0 router markers; sign-off DRC clean (extra rules left out)
      - 171,778 (sign-off)
+   * - F6
+     - ``pcg_lane``
+     - ECO stage and full sign-off
+     - F5's route with the ECO stage on its extracted parasitics: 4 hold buffers, 2 cells resized (commit 8785bfc)
+     - +0.090 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC clean with the extra rules
+     - 409,662 (sign-off)
+   * - T8
+     - ``nufenen_pcg``
+     - global route (stopped in detailed route)
+     - corrected lane views, ECO stage, hold margin 0.08 ns, clock pins buffered by load
+     - -0.322 (route stage)
+     - -0.46
+     - +0.04
+     - 0
+     - not routed
+     - not recorded
+   * - T8b
+     - ``nufenen_pcg``
+     - global route (stopped in detailed route)
+     - T8 with the self-test's done, fail and start registers beside their south pins
+     - -0.630 (route stage)
+     - -0.63
+     - +0.03
+     - 0
+     - not routed
+     - not recorded
+   * - T9
+     - ``nufenen_pcg``
+     - global route (stopped in detailed route)
+     - T8b with the table compare registered (RTL)
+     - -0.729 (route stage)
+     - -0.73
+     - -0.003
+     - 0
+     - not routed
+     - not recorded
+   * - T10
+     - ``nufenen_pcg``
+     - GDS, ECO stage and full sign-off
+     - T9 with the lanes' ready flags sampled (RTL), lane F6 (commit 8785bfc)
+     - +0.052 (sign-off)
+     - 0
+     - +0.036 (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC clean (extra rules left out)
+     - 174,570 (sign-off)
 
 Synthesis S2 (``synth -noabc``, Q = 6) gives the cell counts: lane 16,612 without buffers and ties (19,404 with its 2,791 tie cells), top 2,638 (3,823). Hold at placement is with ideal clocks and is not judged before the clock tree.
 
 Synthesis S3, with one datapath per bank pair, gives the lane 18,777 cells without buffers and ties (21,759 with them) and 2,469 flops. L6 to L15 and T2 are on S3. The lanes of T1 and earlier runs had the outline 743.04 x 1,379.70 um.
 
-See the records "Lane adders after synthesis" for L1 to L4, "Lane timing repair at placement" for L5, "Lane clock tree and first global route" for C1 and R1, "Lane floorplan for routing" for L6 to L15, "Lane with upright banks" for L16 to L21 and the sign-off runs F3 to F5, and "Top to GDS and sign-off" for T3 and later top runs. "Lane first pass to GDS and sign-off" has F1 and F2, and "Scan shift and four-state checks" the project's own checks.
+See the records "Lane adders after synthesis" for L1 to L4, "Lane timing repair at placement" for L5, "Lane clock tree and first global route" for C1 and R1, "Lane floorplan for routing" for L6 to L15, "Lane with upright banks" for L16 to L21 and the sign-off runs F3 to F5, "Top to GDS and sign-off" for T3 to T7, "Top against the corrected lane views" for T8 to T10, "Hold margins and the ECO stage" for F6 and the ECO stage, and "Rule check: clock trunks and the reserved tracks" for the rule check. "Lane first pass to GDS and sign-off" has F1 and F2, and "Scan shift and four-state checks" the project's own checks.
