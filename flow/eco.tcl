@@ -98,6 +98,10 @@ set locations {}
 foreach inst [$block getInsts] {
     dict set locations [$inst getName] [$inst getLocation]
 }
+
+# The padding rule holds for the new cells too: without it two hold buffers
+# of run F6 were set against padded cells.
+apply_padding
 detailed_placement -max_displacement {100 40}
 foreach name $locked {
     set inst [$block findInst $name]
