@@ -376,12 +376,24 @@ A script reads the installed kit (technology LEF, cell LEF and Liberty) and writ
 - Every flop, and every cell with four or more signal pins, gets one site of padding on each side.
 - One Metal4 track in four, every fourth track from the die origin, is reserved across the whole outline for the chip's spike network. Power via stacks keep their Metal4 off those tracks too.
 
-The banks' own Metal4 lies under reserved tracks. It belongs to the macro, and the rule check lists it as the macro's.
+The banks' own Metal4 lies under reserved tracks. It belongs to the macro, and the rule check lists it as the macro's. A macro owns a reserved track only where it covers the track's whole width. Both edges of every lane lie on a track's centre line, so those tracks stay reserved beside the lanes.
+
+The rule check allows a trunk net only the via stack down to a tree cell's pin, with at most 1 um on Metal2 and on Metal3 at that pin.
 
 Clock tree
 ----------
 
 Clock nets from the pin to the buffers ahead of the leaves are routed on Metal4 and Metal5. The top's tree drives the four lane clock pins and the top's own registers, and the insertion delay from ``core_clk`` to any lane register must stay within 5.1 ns. SRAM clock pins are tapped off the tree ahead of their registers, by about 0.5 to 1 ns at the slow corner, because the banks need up to 1.4 ns of hold on address and data and give read data late.
+
+Route and ECO
+-------------
+
+Setup and hold are repaired at the tree stage, at the global route and once more on the extracted parasitics:
+
+- The top's global route keeps 0.2 ns of setup margin and 0.08 ns of hold margin, since its long nets read slower and its hold better on the global routes than once extracted. The lane keeps 0.05 ns and 0.04 ns.
+- The ECO stage extracts the routed level in a session of its own, reads the slow and fast corners (capacitance scaled by 1.12 and 0.88), repairs hold and then setup wherever they miss by a margin of 0.02 ns, legalizes only the new and resized cells, and routes the changed nets again. It extracts once more and reports what it leaves.
+- Port registers whose pins lie far from their logic (the drain's idle flag on the east edge, the self-test's start, done and fail flags on the south edge) are placed beside their pins, and their other paths take a whole cycle. The lanes' ready flags and the self-test's table compare are registered once on the way for that reason.
+- A register clock pin whose net slews over 150 ps on a trial route, or whose net carries over 0.25 pF, gets a buffer of its own.
 
 Verification
 ------------

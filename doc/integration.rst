@@ -1,0 +1,508 @@
+Nufenen-PCG integration
+=======================
+
+Nufenen-PCG reaches the chip as one hard block, ``nufenen_pcg``. It holds the three table memories, the top's own logic and four copies of the hardened lane ``pcg_lane``, and it is placed from its GDS, abstract, timing views and constraints. The chip never places a lane. The lane's views are handed off as well, for flat timing and for checks that look inside the block.
+
+The design is not signed off. The lane passes every sign-off check (run F6). The top passes every check but port skew and one clock buffer's fanout (run T10). Most figures below come from runs F5 and T7 and name their run, so that the release run's figures can replace them row by row. The ports and registers are specified in *Nufenen-PCG interface*, and the sizes are derived in *Nufenen-PCG implementation plan*.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Run or source
+   * - Outline of ``nufenen_pcg``
+     - 3,350.40 x 2,094.00 um (7,015,738 um2), origin at the lower-left corner
+     - T7
+   * - Origin grid, x
+     - a multiple of 1.92 um from the chip's reserved-track origin, so that the block's reserved Metal4 tracks continue the chip's. A multiple of 46.08 um also keeps the TopMetal1 strap grid of the block on the chip's.
+     - flow rule settings, T7
+   * - Origin grid, y
+     - a multiple of 0.42 um, the Metal3 and Metal5 track pitch on which the east and west pins were placed
+     - flow track settings, T7
+   * - Orientation
+     - R0, the only orientation in which the block has been built and checked
+     - T7
+   * - Other orientations
+     - pending
+     - pending
+   * - Keep-out
+     - 558.40 um square at the north-east corner, x 2,792.00 to 3,350.40 um, y 1,535.60 to 2,094.00 um
+     - T7
+   * - Outline of ``pcg_lane``
+     - 769.92 x 1,417.50 um, placed only inside the top, R0, at x = 46.08 + 829.44 k um and y = 80.64 um (``u_lane0`` to ``u_lane3``), 59.52 um apart
+     - F5, T7
+
+The keep-out is the chip's, for the process monitor and its ESD clamp. The top's database blocks it for placement and for every routing layer, and the supply straps stop 1.64 um below it. The hand-off abstract has no obstruction on any layer inside the keep-out, and the block has no shape there.
+
+Pins and budgets
+----------------
+
+Positions are pin centres in the hand-off abstract of T7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge, layer, position (um)
+     - Clock
+     - Input max / min (ns)
+     - Output max / min (ns)
+     - Load (fF)
+   * - Spike
+     - ``spike_valid``, ``spike_data[31:0]`` in, ``spike_ready`` out
+     - west, Metal5, y 1,512.42 to 1,522.92, with ``spike_data[23:16]`` on Metal3 at y 1,954.68 to 1,957.62
+     - ``core_clk``
+     - 3.0 / 0.0
+     - 3.0 / 0.0
+     - 10
+   * - Register port
+     - ``reg_req``, ``reg_write``, ``reg_addr[11:0]``, ``reg_wdata[31:0]`` in, ``reg_ack``, ``reg_error``, ``reg_rdata[31:0]`` out
+     - west, Metal3 and Metal5, y 1,508.22 to 1,536.78
+     - ``mgmt_clk``
+     - 9.0 / 0.0
+     - 9.0 / 0.0
+     - 20
+   * - Drain
+     - ``drain_valid``, ``drain_addr[9:0]`` in, ``drain_ready``, ``drain_rvalid``, ``drain_rdata[127:0]`` out
+     - east, Metal3, y 17.64 to 76.44
+     - ``core_clk``
+     - 3.75 / 0.0
+     - 3.75 / 0.0
+     - 20
+   * - Drain idle flag
+     - ``drain_idle`` out
+     - east, Metal3, y 1,508.22
+     - ``core_clk``
+     -
+     - 3.75 / 0.0
+     - 20
+   * - Self-test
+     - ``bist_start`` in, ``bist_done``, ``bist_fail`` out
+     - south, Metal2, x 1,673.28 to 1,676.16
+     - ``core_clk``
+     - 3.75 / 0.0
+     - 3.75 / 0.0
+     - 10
+   * - Scan control
+     - ``scan_mode``, ``scan_en`` in
+     - south, Metal2, x 1,674.24 and 597.60
+     - ``core_clk``
+     - 3.75 / 0.0
+     -
+     -
+   * - Scan data
+     - ``scan_in[19:0]`` in, ``scan_out[19:0]`` out
+     - south, Metal2, x 1.92 to 3,157.44
+     - ``core_clk``, chain 3 on ``mgmt_clk``
+     - 3.75 / 0.0
+     - 3.75 / 0.0
+     - 10
+   * - Clocks
+     - ``core_clk``, ``mgmt_clk``
+     - north, Metal4, x 1,675.20, and west, Metal5, y 1,732.96
+     -
+     -
+     -
+     -
+   * - Resets
+     - ``core_rst_n``, ``mgmt_rst_n``
+     - west, Metal3, y 1,537.62 and 1,537.20
+     - see below
+     -
+     -
+     -
+
+The budgets are those of the top's constraints, which the hand-off writes out for each mode. Each counts from the mean clock arrival at the block's own registers, not from the clock pin, and the hand-off constraints give it against one reference register (``desc_wdata[0]`` for ``core_clk``, ``hold_addr[0]`` for ``mgmt_clk``). An input may reach its pin up to the input budget after that arrival, and the outside may take up to the output budget before the next edge. Every input is driven by ``sg13g2_buf_4`` (pin X) and every port has a buffer of its own (T7).
+
+- ``func`` and ``bist`` share every budget. In ``bist`` the self-test controller drives the memories' test ports and the functional ports stay constrained.
+- In ``shift`` both clocks run at 40 ns and every budget keeps its value in ns. Both resets are then inputs of their own clock, 3.75 / 0.0 ns.
+- In ``func`` and ``bist`` each reset pin must reach its synchronizer within 7.5 ns, with no hold check.
+- The clock uncertainty is 0.225 ns for setup and 0.050 ns for hold, with derates of 0.95 and 1.05 on cells and nets.
+- ``spike_data[23:16]`` are not read.
+
+The lane's pins lie on Metal4 between reserved tracks, all in the hand-off abstract of F5. Its budgets hold in all three modes, with ``sg13g2_buf_4`` on every input and 20 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, x (um)
+     - Input max / min (ns)
+     - Output max / min (ns)
+   * - North
+     - ``lane_id[1:0]`` 143.52 to 144.48, ``core_clk`` 145.44, ``core_rst_n`` 146.40, ``desc_valid`` 146.88, ``desc_data[104:0]`` 148.32 to 234.72, ``desc_credit`` 235.68, ``bist_*`` 236.64 to 247.20
+     - 5.0 / 0.0, ``core_rst_n`` 2.0 / 0.0 (recovery and removal), ``lane_id`` 0.5 / 0.0
+     - 5.0 / 0.0
+   * - South
+     - ``drain_addr[9:0]`` 148.32 to 228.96, ``drain_rdata[31:0]`` 237.60 to 515.52, ``drain_ready`` 524.64, ``drain_rvalid`` 533.28, ``drain_valid`` 542.40, ``scan_en`` 551.52, ``scan_in[3:0]`` 560.16 to 587.04, ``scan_out[3:0]`` 596.16 to 623.04
+     - 5.0 / 0.0
+     - 5.0 / 0.0
+
+Clocks
+------
+
+Both clock pins are driven by ``sg13g2_buf_4`` in the constraints. The clocks are asynchronous and meet only in the register port's synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``core_clk``
+     - ``mgmt_clk``
+     - Run
+   * - Period
+     - 7.5 ns, 40 ns in ``shift``
+     - 20 ns, 40 ns in ``shift``
+     - constraints
+   * - Pin capacitance, slow view
+     - 175.1 fF
+     - 62.2 fF
+     - hand-off views of T7
+   * - Mean arrival at the top's registers, slow / fast
+     - 2.650 / 1.182 ns
+     - 0.828 / 0.362 ns
+     - T7
+   * - Port registers, furthest from the mean, slow / fast
+     - 0.365 / 0.200 ns (``drain_idle``, limit 0.5 ns)
+     - 0.034 / 0.013 ns (limit 0.6 ns)
+     - T7
+   * - Clock tree path in the top's view, slow / fast
+     - 0.750 to 2.815 / 0.411 to 1.411 ns
+     - 0.639 to 0.731 / 0.296 to 0.339 ns
+     - hand-off views of T7
+   * - Arrival at every register clock pin, both levels, slow
+     - 0.846 to 3.270 ns over 10,910 register clock pins, latest in ``u_lane2`` (limit 5.1 ns)
+     - counted with ``core_clk``
+     - T7 with F5
+   * - Arrival at every register clock pin, both levels, fast
+     - pending
+     - pending
+     - pending
+   * - Worst register clock slew, typical
+     - 171.5 ps at ``u_reset.g_lane_reset[3].released`` (limit 150 ps)
+     -
+     - T7
+
+Inside a lane the clock reaches its registers 1.826 ns after the lane pin on average at the slow corner and 0.798 ns at the fast corner, its port registers lie within 0.157 ns and 0.073 ns of that mean, and its worst clock slew is 93.3 ps at the typical corner (F5). The lane's views give clock tree paths of 0.945 to 1.709 ns (slow) and 0.463 to 0.816 ns (fast) (hand-off views of F5).
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in their own domain. The lanes take a registered copy of the core reset. *Nufenen-PCG interface*, section Reset and self-test, gives the behaviour in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - While asserted
+     - After release
+   * - ``core_rst_n``
+     - ``spike_ready``, ``drain_ready``, ``drain_rvalid``, ``drain_idle`` and ``bist_done`` are low and the register port does not answer. Spikes, descriptors and drains in flight are lost.
+     - The release takes two ``core_clk`` edges. The lanes clear all 1,024 accumulator words, and ``drain_ready``, ``drain_idle`` and ``STATUS.READY`` stay low until the clear ends. Both tables are invalid and ``CTRL.ENABLE`` is 0. A register access whose ``reg_req`` is high in the first sample taken after the release ends with ``reg_ack`` and ``reg_error`` and has no effect.
+   * - ``mgmt_rst_n``
+     - ``reg_ack``, ``reg_error`` and ``reg_rdata`` are 0 and ``reg_req`` is ignored. The manager must hold ``reg_req`` low. The core domain runs on, and spikes and drains are not disturbed.
+     - An access already executed by the core side stays executed. An access that starts in the first cycle after the release is served normally.
+
+Software follows the same sequence after every core reset and after every self-test:
+
+1. Release ``core_rst_n`` (and ``mgmt_rst_n`` if it was asserted).
+2. Read ``STATUS`` (0x801) until ``READY`` (bit 1) is 1. An access that ends with ``reg_error`` in the first few ``mgmt_clk`` cycles after the release is repeated.
+3. Write every ``POP`` word (0x000 to 0x0FF) and every descriptor (0x400 to 0x7FF). Words 0 to 2 of a descriptor are staged and word 3 writes all four, so word 3 goes last.
+4. Write ``CTRL`` (0x800) with ``ENABLE`` (bit 0) set. ``spike_ready`` can rise from then on.
+
+In the four-state reset simulation, with both resets held from time zero, ``drain_ready`` rises 261 ``core_clk`` edges after the release (RTL and synthesis S3).
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, on vertical TopMetal1 straps that are its pins. The memories' ``VDD!`` and ``VDDARRAY!`` pins are joined to ``VDD`` inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps of ``nufenen_pcg``
+     - Straps of ``pcg_lane``
+     - Run
+   * - ``VSS``
+     - 73, centres at x = 20.16 + 46.08 j um
+     - 17, at the same local x, y 3.15 to 1,413.94 um
+     - T7, F5
+   * - ``VDD``
+     - 72, centres at x = 43.20 + 46.08 j um
+     - 16, at the same local x, y 3.56 to 1,414.35 um at most
+     - T7, F5
+
+Every strap is 2.20 um wide, and the two nets alternate every 23.04 um, each strap midway between two reserved tracks. The straps over each lane lie on the lane's own pins. In the hand-off abstract each strap is one TopMetal1 pin over the whole height, from y 3.15 um (VSS) or 3.56 um (VDD) to 2,086.78 um, or to 1,533.96 um below the keep-out: 73 VSS and 72 VDD straps at the top.
+
+The chip's grid must connect on TopMetal2, with TopVia2 onto those TopMetal1 pins, to every strap of both nets. The figures below were taken with every TopMetal1 pin of the level held at the supply, so the chip's own drop up to the pins comes on top of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 2.5%
+     - ``VDD``
+     - ``VSS``
+     - Power in the workload (typical)
+     - Run
+   * - ``pcg_lane``
+     - 1.5%
+     - 0.159% (1.90 mV)
+     - 0.134% (1.60 mV)
+     - 31.16 mW
+     - F5
+   * - ``nufenen_pcg``, to the lane pins and the top's cells
+     - 1.0%
+     - 0.459% (5.51 mV)
+     - 0.432% (5.18 mV)
+     - 133.1 mW, lanes included
+     - T7
+   * - Chip grid to the block pins
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+
+Layers and reserved tracks
+--------------------------
+
+The block uses Metal1 to Metal5 and TopMetal1. TopMetal1 holds the supply straps and, at the top, 12 signal nets with 365 um of wire in all (``core_clk`` beside its pin, ``reg_req`` and a few register and drain bits beside theirs, T7). TopMetal2 belongs to the chip, and the block has no shape on it (T7). The chip must therefore route no TopMetal1 over the block, and it can use TopMetal2 and the reserved Metal4 tracks.
+
+One Metal4 track in four is reserved across the whole outline for the chip's spike network. The rule settings are written from the kit's technology LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - Layer
+     - Metal4 (vertical)
+   * - Origin
+     - x = 0 at the block's origin, every fourth 0.48 um track
+   * - Pitch
+     - 1.92 um
+   * - Wire width, spacing
+     - 0.20 um, 0.21 um, so block metal keeps 0.31 um clear of each track centre
+
+The top's width is 1,745 reserved pitches and the lane's 401. The lane origins sit on multiples of the strap pitch, which is 24 reserved pitches, so the tracks run straight through the lanes. The memories' own Metal4 lies under reserved tracks. It is part of the macros, and the rule check leaves it out as theirs. A reserved track is therefore free across the block except over these footprints (T7, F5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Instances
+     - x (um)
+     - y (um)
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - ``u_fetch.u_pop_table.u_macro``
+     - 0.96 to 417.60
+     - 1,967.78 to 2,086.56
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - ``u_fetch.u_desc_high.u_macro``, ``u_fetch.u_desc_low.u_macro``
+     - 422.40 to 1,206.88, 1,211.68 to 1,996.16
+     - 1,967.78 to 2,086.56
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, west column of lane k
+     - ``u_accumulate.g_pair[p].u_pair.g_bank[0].u_sram.u_macro``, p = 0, 1
+     - 47.04 + 829.44 k to 184.01 + 829.44 k
+     - 84.42 to 787.25, 789.25 to 1,492.08
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, east column of lane k
+     - ``u_accumulate.g_pair[p].u_pair.g_bank[1].u_sram.u_macro``, p = 0, 1
+     - 678.07 + 829.44 k to 815.04 + 829.44 k
+     - 84.42 to 787.25, 789.25 to 1,492.08
+
+Scan and self-test
+------------------
+
+The top has 20 chains, and no chain mixes clock domains. Chain lengths come from the stitcher's chain files, and the scan shift simulation passed all 20 chains of the routed top with the routed lane linked in (T7 with F5, 2,561 shift cycles of 40 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Where
+     - Clock
+     - Flops
+     - Run
+   * - 0, 1, 2
+     - top
+     - ``core_clk``
+     - 305, 305, 304
+     - T7
+   * - 3
+     - top
+     - ``mgmt_clk``
+     - 85
+     - T7
+   * - 4l + 4 to 4l + 7
+     - lane l (``u_lane0`` to ``u_lane3``)
+     - ``core_clk``
+     - 613, 622, 617, 617
+     - F4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+     - Resets
+   * - ``func``, ``bist``
+     - 0
+     - 0
+     - 7.5 ns and 20 ns
+     - through the synchronizers
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns from the tester
+     - straight from the pins, the lanes' too, and held high while shifting, as in the scan shift simulation
+
+``scan_en`` is also the test enable of every clock gate. Capture (``scan_mode`` 1, ``scan_en`` 0) has no constraint mode of its own and is not simulated.
+
+The self-test starts on a rising edge of ``bist_start`` (sampled low, then high) while no test runs. The block closes ``spike_ready``, ``drain_ready`` and register access to the tables, lets the traffic in flight finish, and runs March C- over all 19 memories, through port A of the banks and the tables' single port first and then through port B of the banks. ``bist_done`` is low from reset and during the test, and ``bist_fail`` is valid while ``bist_done`` is high. ``STATUS`` holds the same flags, but any register access during the test ends with ``reg_error``. The test takes 5,447 cycles from idle (bench ``bist`` on the RTL, in the sign-off run of T7). After a passing test every ``POP`` and ``DESC`` word reads 0, every accumulator word drains 0 and ``CTRL.ENABLE`` is 0, so the tables are reloaded as after a core reset.
+
+Manufacturability rules and their check
+---------------------------------------
+
+The three rules are written as flow settings from the installed kit (technology LEF, cell LEF and the slow Liberty under ``$PDK_ROOT/ihp-sg13g2``):
+
+- Clock nets route on Metal4 and Metal5 from the pin to the buffers ahead of the leaves. A stretch of more than 1 um on another layer counts, and vias do not.
+- Every flop, and every cell with four or more signal pins, has one site (0.48 um) clear on each side. The kit gives 39 such cells.
+- No Metal4 of the level lies on a reserved track or within its spacing, except inside a macro's outline.
+
+The check reads the settings and one routed database. Both commands run from the repository root, because the check reads the settings from there. ``LEVEL`` only names the default database and can take any value once ``RULES_DB`` is set.
+
+.. code-block:: text
+
+   python3 scripts/make_rules.py --output flow/rules/manufacturing.tcl
+   LEVEL=chip RULES_DB=/path/to/chip_routed.odb \
+       openroad -python -no_init -no_splash -exit scripts/check_rules.py
+
+On the installed kit the first command prints ``make_rules: 39 padded masters, Metal4 track every 1.92 um`` and writes the committed settings unchanged. The check lists its findings (``RULES_SHOW`` sets how many, 200 by default), ends with one line of counts, and exits with 1 if it finds any.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Clock trunk nets
+     - Clock
+     - Padding
+     - Reserved
+     - Run
+   * - ``pcg_lane``
+     - 417
+     - 704
+     - 0
+     - 0
+     - F4
+   * - ``nufenen_pcg``
+     - 163
+     - 261
+     - 0
+     - 1
+     - T7
+
+Every clock finding is a trunk stretch on Metal2 or Metal3 where the router reaches a tree buffer's pin. The one top wire on a reserved track is a Metal4 jog of ``net5767`` across the track at x = 816.00 um (y 1,476.00 um), on the east edge of ``u_lane0``.
+
+Note the following when the check runs on the chip's database:
+
+- Clock trunks are traced only from ports named ``core_clk`` and ``mgmt_clk``, so a chip whose clock ports have other names gets no clock check.
+- The block is a macro there, so all of its Metal4 counts as the macro's. The block's own figures are those above.
+- Tracks are counted from the database's origin, which is why the block must sit on the 1.92 um grid.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels to ``build/handoff/LEVEL/``. Those handed off now come from the databases of T7 and F5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - How it is made
+   * - Layout
+     - ``LEVEL.gds``
+     - the final GDS, with the lanes' and memories' layouts in the top's
+   * - Netlists
+     - ``LEVEL.v``, ``LEVEL_power.v``
+     - the final netlist, and the same with supply connections
+   * - Abstract
+     - ``LEVEL.lef``
+     - ``flow/handoff_abstract.tcl`` on the final database: signal pins as in the database, Metal1 to Metal3 and Metal5 obstructed over the outline less the keep-out, Metal4 obstructed between the reserved tracks and over any span of a track that the block's Metal4 (the memories' outlines included) comes within the track's spacing of, TopMetal1 obstructed only over the block's signal wires, the supply straps as TopMetal1 pins, TopMetal2 free. The top's abstract takes the lanes' shapes from the lane's final database. The flow's own lane abstract, which the top is built against, stays obstructed on every layer
+   * - Timing views
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - ``write_timing_model`` on the final database in mode ``func``, one corner a session, with the level's driving cells left out and the extracted parasitics written and read back before the view is written
+   * - Constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_bist.sdc``, ``LEVEL_shift.sdc``
+     - ``write_sdc`` in a slow-corner session, with clocks propagated and every budget as a number against its reference register
+   * - Parasitics
+     - ``LEVEL.spef``
+     - one extraction of the final database with the kit's rules
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Memories
+     - Wire capacitance at sign-off (lane F5, top T7)
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - 245.0 pF, 260.5 pF
+   * - typical
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - 218.8 pF, 232.6 pF
+   * - fast
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``, the kit's only fast memory view
+     - 192.5 pF, 204.7 pF
+
+The hand-off parasitics are the kit's nominal extraction. Sign-off extracts each level afresh with the same rules, and its slow and fast corners scale the capacitance by 1.12 and 0.88, which are the ratios of the wire capacitance it reports for both levels. To match sign-off, a flat analysis scales the hand-off parasitics in the same way and reads the lane's file once for each lane instance (``read_spef -path``). The views were written without the driving cells because the timing model counts a port's driver into every arc, so the chip's own drivers apply. Neither abstract carries antenna areas. The top therefore puts a diode beside every lane input and every gate that a lane output drives, and the same hazard holds for the chip's nets at the block's pins.
+
+These figures rest on an abstract or a typical-only model:
+
+- T7's sign-off slack, port skew and clock balance time the lanes by timing views that were written without the extracted parasitics read. Flat timing of T7 with F5 differs (see Open items). The views handed off now read them, but the top has not been placed and routed against such views.
+- T7's power and static drop take each lane at the power of its own run (F5). Both are at the typical corner only, as is the clock slew limit.
+- T7's LVS compares each lane at its edge, and its DRC leaves out the kit's extra rules. The lane's own sign-off (F5) runs both in full on the GDS that the top places.
+- The top's antenna check sees the lanes only through their abstract, which has no antenna areas.
+
+Open items
+----------
+
+The sign-off misses stand in the pending list with their figures. The project's own checks stand there under keys without a colon.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Figure
+     - Run
+   * - ``nufenen_pcg:clocks``
+     - port skew 0.688 ns at the slow corner (limit 0.5 ns): the drain's read data registers are clocked 0.69 ns before the mean of the port registers
+     - T10
+   * - ``nufenen_pcg:electrical``
+     - fanout 32 (limit 8) at ``clkbuf_0_u_drain.rdata_clk``, the root of the same tree
+     - T10
+   * - ``flat_timing``
+     - setup -0.009 ns at ``u_drain.lanes_open`` at the slow corner; hold -0.024 ns on 4 endpoints at the fast corner (lane 0's drain address registers and two spike-port registers)
+     - T10 with F6
+   * - ``rule_check``
+     - lane 704 clock trunk stretches and 2 padding faults, top 286 clock trunk stretches; no reserved-track wire
+     - F6, T10
+
+The hand-off has these further open points:
+
+- The top's DRC runs without the kit's extra rules. Over T5's GDS those rules found one Metal3 area marker on a lane pin's own wire, and two of their decks had not ended after 2 h 10 min.
+- The hand-off abstract's open reserved-track spans include many short ones (under 10 um) beside and between the memories, which the chip can hardly use. The memories' outlines are taken as their Metal4, so no track is opened between a memory's own Metal4 stripes.
+- Orientations other than R0, the clock arrival over both levels at the fast corner, and the chip grid's drop up to the block pins are pending.
