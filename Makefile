@@ -195,12 +195,20 @@ clean:
 # SIGN-OFF (outside CI)
 # Every level to GDS, the sign-off command at each, and the project's own
 # checks: the four-state reset simulation, the scan shift through every
-# chain and the rule check on each routed database.
-.PHONY: signoff checks xstate scan-shift rules flat-timing insertion-delay
-signoff: gds build/pcg_lane/pcg_lane.lef handoff
-	signoff run -j $(THREADS) signoff/pcg_lane.toml --out build/signoff/pcg_lane
-	signoff run -j $(THREADS) signoff/nufenen_pcg.toml --out build/signoff/nufenen_pcg
+# chain and the rule check on each routed database. With make -j 2, the
+# lane's sign-off runs while the top is built. SIGNOFF_ARGS=--record enters
+# the figures in runs/signoff.csv.
+SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_ARGS ?=
+.PHONY: signoff signoff-lane signoff-top checks xstate scan-shift rules flat-timing insertion-delay
+signoff: signoff-lane signoff-top
 	$(MAKE) --no-print-directory -k checks
+
+signoff-lane: build/pcg_lane/9_final.gds build/pcg_lane/pcg_lane.lef build/handoff/pcg_lane/done
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/pcg_lane.toml --out build/signoff/pcg_lane
+
+signoff-top: build/nufenen_pcg/9_final.gds build/handoff/nufenen_pcg/done
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/nufenen_pcg.toml --out build/signoff/nufenen_pcg
 
 checks: xstate scan-shift rules flat-timing insertion-delay
 

@@ -170,6 +170,57 @@ foreach bank_pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
 }
 estimate_parasitics -placement
 
+# WIDE CLOCK NETS
+# The builder gave the top's read data gate a single buffer that drove all 32
+# of its leaf buffers along the south strip (run T10), against the fanout
+# limit of 8. The loads of such a net are taken in order of position, at most
+# eight to a group, and each group gets a buffer of its own at its centre.
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set groups [expr {([llength $loads] + 7) / 8}]
+    if {$groups > 8} {
+        error "cts: [$net getName] has [llength $loads] loads, too many for one level of buffers"
+    }
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $along $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        foreach load $group {
+            lassign $load x y name
+            lappend pins [get_pins $name]
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set location [list [microns [expr {$sum_x / [llength $group]}]] [microns [expr {$sum_y / [llength $group]}]]]
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location $location \
+            -buffer_name clock_split_$split -net_name clock_split_net_$split
+        [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] setSigType CLOCK
+        incr split
+    }
+    puts "cts: [$net getName] split into $groups groups of its [llength $loads] loads"
+}
+estimate_parasitics -placement
+
 set flops [register_arrivals]
 set flop_mean [mean $flops]
 puts [format "cts: flop clock arrival %.3f to %.3f ns, mean %.3f, at the slow corner" \

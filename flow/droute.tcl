@@ -11,26 +11,84 @@ set block [ord::get_db_block]
 set signal_layers [[odb::dbStringProperty_find $block flow_signal_layers] getValue]
 set clock_layers [[odb::dbStringProperty_find $block flow_clock_layers] getValue]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set iterations [expr {[info exists ::env(DROUTE_ITERATIONS)] ? $::env(DROUTE_ITERATIONS) : 64}]
+
+# CLOCK TRUNKS
+# The detailed router has no layer range for a single net, and the global
+# route gives a trunk net every layer from Metal1 to Metal4 over the gcell of
+# each of its pins, so trunk legs of up to a gcell ran on Metal2 and Metal3
+# beside the tree's pins (run F5). The trunk nets are therefore routed first
+# and alone on the clock layers, with access points that stack vias from
+# Metal1 straight up to Metal4, and are held as fixed special wiring while
+# the other nets are routed.
+#
+# Pin access runs as a step of its own whenever no net is special, since the
+# router crashes (signal 11 in updateDbAccessPoints) when it writes access
+# points back over special nets. Both routes then keep those access points.
+set trunks [clock_trunk_nets]
+array unset trunk
+foreach net $trunks {
+    set trunk([$net getName]) 1
+}
+set clock_bottom [lindex [split $clock_layers -] 0]
+set_routing_layers -signal $clock_layers -clock $clock_layers
+pin_access -via_access_layer $clock_bottom
+set set_aside {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [info exists trunk([$net getName])]} {
+        continue
+    }
+    lappend set_aside $net [take_guides $net]
+    $net setSpecial
+}
+set start [clock seconds]
+detailed_route -output_drc build/$level/8_droute_clock_drc.rpt -droute_end_iter $iterations -no_pin_access \
+    -via_access_layer $clock_bottom -verbose 1
+puts "route: [llength $trunks] trunk nets routed in [expr {[clock seconds] - $start}] s"
+
+foreach {net guides} $set_aside {
+    $net clearSpecial
+    give_guides $net $guides
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+pin_access
+set trunk_guides {}
+foreach net $trunks {
+    lappend trunk_guides $net [take_guides $net]
+    hold_wire $net
+}
 
 # DETAILED ROUTE
 # A first pass over a congested global route stops early, since its
 # violations cannot all be repaired.
-set iterations [expr {[info exists ::env(DROUTE_ITERATIONS)] ? $::env(DROUTE_ITERATIONS) : 64}]
 set start [clock seconds]
-detailed_route -output_drc build/$level/8_droute_drc.rpt -droute_end_iter $iterations -verbose 1
+detailed_route -output_drc build/$level/8_droute_drc.rpt -droute_end_iter $iterations -no_pin_access -verbose 1
 puts "route: detailed route took [expr {[clock seconds] - $start}] s"
 
 # ANTENNAS
 # The detailed routes can break the antenna rule where the global routes did
 # not. Diodes go onto those nets and the router routes them again, for up to
-# three rounds.
+# three rounds. The trunk nets stay held, so no diode lands on them, and are
+# let go only for the pin access of the new diodes.
 set rounds 0
 while {$rounds < 3 && [check_antennas] > 0} {
     repair_antennas sg13g2_antennanp -ratio_margin 10
-    detailed_route -output_drc build/$level/8_droute_drc.rpt -droute_end_iter $iterations -verbose 1
+    foreach net $trunks {
+        release_wire $net
+    }
+    pin_access
+    foreach net $trunks {
+        hold_wire $net
+    }
+    detailed_route -output_drc build/$level/8_droute_drc.rpt -droute_end_iter $iterations -no_pin_access -verbose 1
     incr rounds
 }
 puts "route: $rounds rounds of antenna repair after detailed routing"
+
+foreach {net guides} $trunk_guides {
+    release_wire $net
+    give_guides $net $guides
+}
 
 # REPORTS
 check_antennas -report_file build/$level/8_antenna.rpt

@@ -50,7 +50,11 @@ proc net_pins {block} {
     return $pins
 }
 
-set hold_margin 0.02
+# The top keeps more hold margin, because flat timing takes its port
+# budgets from the mean register of the whole die, lanes included, and read
+# the top's input paths up to 0.06 ns worse than the top's own extracted
+# timing (runs T10 and F6).
+set hold_margin [dict get {pcg_lane 0.02 nufenen_pcg 0.07} $level]
 set setup_margin 0.02
 set hold_misses [expr {[sta::worst_slack_scene [sta::find_scene fast] min] < $hold_margin * 1e-9 \
     || [sta::worst_slack_scene [sta::find_scene slow] min] < $hold_margin * 1e-9}]

@@ -60,6 +60,7 @@ foreach inst $lanes {
 set tables [concat [insts_of_master RM_IHPSG13_1P_256x32_c2_bm_bist] [insts_of_master RM_IHPSG13_1P_256x64_c2_bm_bist]]
 set table_gap 4.80
 set x $core_x
+set table_gaps {}
 foreach inst $tables {
     set master [$inst getMaster]
     set width [microns [$master getWidth]]
@@ -67,6 +68,7 @@ foreach inst $tables {
     place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $height}]] -orientation R0 -exact
     create_blockage -region [list $x [expr {$core_top - [snap $height $rules_row_height]}] \
         [expr {$x + $width + $table_gap}] $core_top]
+    lappend table_gaps [expr {$x + $width}]
     set x [expr {$x + $width + $table_gap}]
 }
 
@@ -153,9 +155,12 @@ set middle [expr {($west_low + $west_high) / 2}]
 place_pin -pin_name mgmt_clk -layer Metal5 -location [list 0.5 $middle] -pin_size {1.0 0.2}
 
 # The core clock reaches the lanes, the band and the south strip, so its pin
-# stands on the north edge above the middle of the lane row, where the tree's
-# root lies, instead of a trunk of 1.7 mm from the west edge.
-set clock_x [snap [expr {$lane_x + 2 * $lane_pitch - $channel / 2}] 0.48]
+# stands on the north edge near the middle of the lane row, where the tree's
+# root lies, instead of a trunk of 1.7 mm from the west edge. It comes down
+# the gap between the two descriptor halves, since the trunk keeps to Metal4
+# and Metal5 and the tables own Metal4 (over the tables, the global route
+# left the pin on TopMetal1 for 32 um in run T7).
+set clock_x [snap [expr {[lindex $table_gaps 1] + $table_gap / 2}] 0.48]
 if {[reserved_track $clock_x]} {
     set clock_x [expr {$clock_x + 0.48}]
 }

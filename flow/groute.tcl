@@ -108,6 +108,7 @@ remove_chained_rebuffers route -global_routing
 set hold_margin [dict get {pcg_lane 0.04 nufenen_pcg 0.08} $level]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {500 800}
+snap_tree_cells
 global_route -end_incremental -congestion_report_file build/$level/7_congestion_repair.rpt {*}$congestion_args
 estimate_parasitics -global_routing
 report_corners "route: after timing repair"

@@ -260,3 +260,164 @@ proc remove_chained_rebuffers {stage parasitics} {
         repair_timing -setup -setup_margin 0.05 -skip_buffering
     }
 }
+
+# CLOCK TRUNKS
+# A trunk net is one whose every load is a buffer, inverter or clock gate of
+# the tree, the same nets that the rule check holds to the clock layers.
+proc clock_trunk_nets {} {
+    set block [ord::get_db_block]
+    set pending {}
+    foreach name {core_clk mgmt_clk} {
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL"} {
+            lappend pending [$bterm getNet]
+        }
+    }
+    set trunks {}
+    array set seen {}
+    while {[llength $pending] > 0} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {$net eq "NULL" || [info exists seen([$net getName])]} {
+            continue
+        }
+        set seen([$net getName]) 1
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads $iterm
+            }
+        }
+        set tree 1
+        foreach iterm $loads {
+            if {[regexp {^sg13g2_(buf|inv|lgcp|slgcp)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } else {
+                set tree 0
+            }
+        }
+        if {[llength $loads] > 0 && $tree} {
+            lappend trunks $net
+        }
+    }
+    return $trunks
+}
+
+# Guides are kept as plain lists while their nets are set aside, because the
+# router stops with DRT-0218 on a special net that still has guides.
+proc take_guides {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested]]
+    }
+    $net clearGuides
+    return $guides
+}
+
+proc give_guides {net guides} {
+    global guide_count
+    foreach guide $guides {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested
+        set rect [odb::Rect guide_rect_[incr guide_count] $x0 $y0 $x1 $y1]
+        odb::dbGuide_create $net $layer $via_layer $rect $congested
+        rename $rect {}
+    }
+}
+
+# A routed net is held by a special copy of its wire, which the router keeps
+# as fixed wiring. Its own wire is left in place.
+proc hold_wire {net} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            set item [odb::dbWirePathShape_shape_get $shape]
+            if {[$item isVia]} {
+                lassign [$item getViaXY] x y
+                set via [$item getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$item getVia]
+                }
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                odb::dbSBox_create $swire [$item getTechLayer] [$item xMin] [$item yMin] [$item xMax] [$item yMax] NONE
+            }
+        }
+    }
+    $net setSpecial
+}
+
+proc release_wire {net} {
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+}
+
+# TREE CELL SITES
+# A tree pin that spans a single Metal4 track cannot take a straight via
+# stack when that track is reserved (the clock gates' CLK and GCLK pins and
+# the small inverters' inputs, whenever the cell stands on a multiple of
+# 1.92 um). Such cells move one site aside and stay there while the other
+# cells are legalized around them.
+proc reserved_only {iterm} {
+    global rules_reserved_pitch rules_reserved_offset
+    set box [$iterm getBBox]
+    set pitch [dbu 0.48]
+    set first [expr {(([$box xMin] + $pitch - 1) / $pitch) * $pitch}]
+    set free 0
+    for {set x $first} {$x <= [$box xMax]} {incr x $pitch} {
+        if {($x - [dbu $rules_reserved_offset]) % [dbu $rules_reserved_pitch] != 0} {
+            incr free
+        }
+    }
+    return [expr {$free == 0}]
+}
+
+proc snap_tree_cells {} {
+    set block [ord::get_db_block]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set moved {}
+    array set trunk {}
+    foreach net [clock_trunk_nets] {
+        set trunk([$net getName]) 1
+    }
+    foreach net [clock_trunk_nets] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[lsearch -exact $moved $inst] >= 0 || ![reserved_only $iterm]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            $inst setLocation [expr {$x + $site}] $y
+            set blocked 0
+            foreach other [$inst getITerms] {
+                if {[$other getNet] ne "NULL" && [info exists trunk([[$other getNet] getName])] && [reserved_only $other]} {
+                    set blocked 1
+                }
+            }
+            if {$blocked} {
+                $inst setLocation [expr {$x - $site}] $y
+            }
+            $inst setPlacementStatus FIRM
+            lappend moved $inst
+        }
+    }
+    detailed_placement -max_displacement {500 800}
+    foreach inst $moved {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+    puts "snap_tree_cells: [llength $moved] tree cells moved off single reserved tracks"
+    return $moved
+}
+

@@ -125,6 +125,67 @@ proc port_chain {bterm} {
     error "place: the pin $name reaches no register"
 }
 
+# A register with an enable feeds its own output back to its input through a
+# gate or two, which go with it. Otherwise the loop runs to the band and
+# back: bist_done's took 6.9 ns of the 7.5 ns cycle and met setup by 0.025 ns
+# only (run T11).
+proc cell_loads {net} {
+    set cells {}
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend cells [$iterm getInst]
+            }
+        }
+    }
+    return $cells
+}
+
+proc cell_driver {net} {
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return [$iterm getInst]
+            }
+        }
+    }
+    return NULL
+}
+
+proc logic_cell {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && ![string match sg13g2_sdf* [$master getName]]}]
+}
+
+proc feedback_cells {register} {
+    set after {}
+    foreach first [cell_loads [[$register findITerm Q] getNet]] {
+        if {![logic_cell $first]} {
+            continue
+        }
+        lappend after $first
+        foreach iterm [$first getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend after {*}[lmap inst [cell_loads [$iterm getNet]] {expr {[logic_cell $inst] ? $inst : [continue]}}]
+            }
+        }
+    }
+    set before {}
+    set last [cell_driver [[$register findITerm D] getNet]]
+    if {$last ne "NULL" && [logic_cell $last]} {
+        lappend before $last
+        foreach iterm [$last getITerms] {
+            if {[$iterm isInputSignal]} {
+                set driver [cell_driver [$iterm getNet]]
+                if {$driver ne "NULL" && [logic_cell $driver]} {
+                    lappend before $driver
+                }
+            }
+        }
+    }
+    return [lsort -unique [lmap inst $after {expr {$inst in $before ? $inst : [continue]}}]]
+}
+
 if {$level eq "nufenen_pcg"} {
     set core [$block getCoreArea]
     set die [$block getDieArea]
@@ -143,13 +204,34 @@ if {$level eq "nufenen_pcg"} {
         set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
         set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
         lassign [[lindex $chain end] getLocation] old_x old_y
-        foreach inst $chain {
+        foreach inst [concat $chain [feedback_cells [lindex $chain end]]] {
             $inst setLocation $x $y
         }
         puts [format "place: %s and %d cells set beside the pin %s, %.0f um from where the placer left it" \
-            [[lindex $chain end] getName] [expr {[llength $chain] - 1}] $name \
+            [[lindex $chain end] getName] [expr {[llength $chain] - 1 + [llength [feedback_cells [lindex $chain end]]]}] $name \
             [microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]]
     }
+
+    # The drain's sample of the lanes' ready flags goes to the south row
+    # below the middle of the lanes' drain_ready pins. The placer left it in
+    # the band above the west lane, 2.5 mm past the gate that combines the
+    # four flags, and flat timing missed setup there by 0.009 ns (run T10).
+    set samples [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] {u_drain.lanes_open*}]
+    if {[llength $samples] != 1} {
+        error "place: [llength $samples] registers match u_drain.lanes_open, not one"
+    }
+    set sample [$block findInst [lindex $samples 0]]
+    set ready_x {}
+    foreach lane [insts_of_master pcg_lane] {
+        set box [[$lane findITerm drain_ready] getBBox]
+        lappend ready_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set x [expr {[tcl::mathop::+ {*}$ready_x] / [llength $ready_x]}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    lassign [$sample getLocation] old_x old_y
+    $sample setLocation $x [$core yMin]
+    puts [format "place: %s set below the lanes' ready pins, %.0f um from where the placer left it" \
+        [$sample getName] [microns [expr {abs($x - $old_x) + abs([$core yMin] - $old_y)}]]]
 }
 
 stitch_scan_chains

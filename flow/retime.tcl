@@ -56,6 +56,57 @@ foreach pin [get_pins -hierarchical */CLK] {
     }
 }
 
+# EARLY CLOCK GATES
+# The tree builder balanced the drain's read data gate against estimates that
+# put its 128 registers 0.69 ns ahead of the mean register at sign-off (run
+# T10), against the port skew limit of 0.5 ns. The lead of each gate's
+# registers is read here on the trial route (0.57 ns for that gate in T10),
+# and a gate that leads by more than 0.15 ns gets buffers in series ahead of
+# its clock pin below.
+proc gate_registers {gate} {
+    set pins {}
+    set queue [list [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            set master [get_property $cell ref_name]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } elseif {[string match sg13g2_*df* $master]} {
+                lappend pins $load
+            }
+        }
+    }
+    return $pins
+}
+
+set core_arrivals {}
+array unset core_register
+foreach register [register_clock_pins core_clk] {
+    lappend core_arrivals [lindex $register 1]
+    set core_register([get_full_name [lindex $register 0]]) 1
+}
+set core_mean [expr {[tcl::mathop::+ {*}$core_arrivals] / double([llength $core_arrivals])}]
+set gate_leads {}
+foreach inst [insts_of_master sg13g2_slgcp_1] {
+    set gate [get_cells [$inst getName]]
+    set registers [lmap pin [gate_registers $gate] {
+        expr {[info exists core_register([get_full_name $pin])] ? $pin : [continue]}
+    }]
+    if {[llength $registers] == 0} {
+        continue
+    }
+    set arrivals [lmap pin $registers {get_property $pin arrival_max_rise}]
+    set lead [expr {$core_mean - [tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    puts [format "retime: %s clocks %d registers %.3f ns ahead of the mean register" [get_full_name $gate] \
+        [llength $registers] $lead]
+    if {$lead > 0.15} {
+        lappend gate_leads [get_full_name $gate] $lead
+    }
+}
+
 set moved [retime_south_branches core_clk $strip_top]
 puts "retime: $moved branches moved"
 
@@ -137,5 +188,28 @@ foreach name $loaded_pins {
     incr buffered
 }
 puts "retime: $buffered loaded register clock pins buffered"
+
+# Each buffer is added on placement parasitics and its delay read there. The
+# chain aims 0.15 ns past the lead, since the trial route read the read data
+# registers 0.08 ns late against extraction in run T10 and 0.44 ns late in
+# run T11, whose two buffers (0.26 ns) left them 0.43 ns early at sign-off.
+foreach {name lead} $gate_leads {
+    set clock_pin [get_pins $name/CLK]
+    set location [inst_xy [get_cells $name]]
+    set start_arrival [get_property $clock_pin arrival_max_rise]
+    set added 0
+    while {[get_property $clock_pin arrival_max_rise] - $start_arrival < $lead + 0.15} {
+        if {$added == 12} {
+            error "retime: twelve buffers do not make up the lead of $name"
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin -location $location \
+            -buffer_name gate_delay_$added -net_name gate_delay_net_$added
+        [sta::sta_to_db_net [get_nets -of_objects $clock_pin]] setSigType CLOCK
+        estimate_parasitics -placement
+        incr added
+    }
+    puts [format "retime: %s gets %d buffers ahead of its clock pin, %.3f ns" $name $added \
+        [expr {[get_property $clock_pin arrival_max_rise] - $start_arrival}]]
+}
 
 write_db build/$level/6_retime.odb
