@@ -98,7 +98,12 @@ report_corners "route: global route"
 global_route -start_incremental
 set setup_margin [dict get {pcg_lane 0.05 nufenen_pcg 0.2} $level]
 repair_timing -setup -setup_margin $setup_margin
-remove_chained_rebuffers route -global_routing
+# At the top, the wire repair that follows a removed chain reads every net
+# over a lane as long on the global routes: in run T12 it added 778 buffers
+# for one removed rebuffer, and 40 of them, over the lanes, found no site.
+if {$level eq "pcg_lane"} {
+    remove_chained_rebuffers route -global_routing
+}
 
 # Hold reads up to 0.08 ns better on the global routes than once extracted,
 # at the lane's endpoints within 0.1 ns of a miss (median 0.017 ns), and at
