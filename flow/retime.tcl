@@ -212,4 +212,18 @@ foreach {name lead} $gate_leads {
         [expr {[get_property $clock_pin arrival_max_rise] - $start_arrival}]]
 }
 
+# TRUNK NET TYPE
+# Every trunk net is typed as a clock net, so that the global route keeps it
+# on the clock layers. The repeaters of a long branch drive nets of signal
+# type, and in run T12 the global route took one of them (the read data
+# gate's clock) to TopMetal1, whose guide the trunk route refused (DRT-0155).
+set retyped 0
+foreach net [clock_trunk_nets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        $net setSigType CLOCK
+        incr retyped
+    }
+}
+puts "retime: $retyped trunk nets typed as clock nets"
+
 write_db build/$level/6_retime.odb

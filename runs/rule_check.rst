@@ -83,7 +83,43 @@ All on copies of the F5 lane databases, with the rule check run on each result.
 
 The last route took 2,258 s at 4 threads (the rest of the nets started from 18,388 violations against 9,807 in the flow's route) and left 1,351,149 um of wire against 1,353,116 um. Two router faults shape the stage: ``detailed_route`` crashes (signal 11 in ``updateDbAccessPoints``) when it writes access points back while any net is special, so pin access runs as a step of its own and both routes take ``-no_pin_access``; and a special net that still has guides stops the router (DRT-0218), so the guides of the nets set aside are kept and put back.
 
-What is open
-------------
+The route in the flow
+---------------------
 
-The trunk-first route has not been run through the flow, its ECO stage and sign-off at either level, and its timing on the new wiring is not known. At the top, the core clock pin must first move off the tables (to the 4.8 um gap between the two descriptor tables, or east of them short of the keep-out), since on the clock layers alone the trunk has no way out over them. The final runs of this record (F6 and T10) were routed by the present stage, so the check's figures for them stand in ``signoff/pending``.
+The trunk-first route went into the detailed route stage (commit b589015), with the tree cells on single reserved tracks moved a site before the global route and the top's core clock pin moved into the gap between the two descriptor halves (x = 1,210.08 um), so that its trunk reaches the band on Metal4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Trunk nets
+     - Clock stretches
+     - Padding
+     - Reserved
+     - Detailed route
+   * - Lane F6 (flow of 8785bfc)
+     - 417
+     - 704
+     - 2
+     - 0
+     - 
+   * - Lane F7 (flow of b589015, 8 threads)
+     - 417
+     - 0
+     - 0
+     - 0
+     - trunks 62 s, the rest 1,314 s, one antenna round
+   * - Top T10 (flow of 8785bfc)
+     - 163
+     - 286
+     - 0
+     - 0
+     - 
+   * - Top T11 (flow of b589015 before its last changes, 6 threads)
+     - 203
+     - 0
+     - 0
+     - 0
+     - trunks 29 s, the rest 1,246 s
+
+The ECO stage leaves the trunk nets alone, and its legalization applies the padding rule. The figures of the release run are in the record of that run.
