@@ -31,6 +31,37 @@ foreach net $trunks {
     set trunk([$net getName]) 1
 }
 set clock_bottom [lindex [split $clock_layers -] 0]
+
+# The global route can take a trunk over a crowded gcell on a layer above
+# the clock layers: in run T12 a branch bridged a strap's via stacks at a
+# channel's mouth on TopMetal1. The trunks route alone here, so such a guide
+# moves to the clock layer of its direction, which the router refuses
+# otherwise (DRT-0155).
+set tech [ord::get_db_tech]
+set clock_levels [lmap name [split $clock_layers -] {[$tech findLayer $name] getRoutingLevel}]
+set clock_top [$tech findRoutingLayer [lindex $clock_levels end]]
+set lowered 0
+foreach net $trunks {
+    set guides {}
+    foreach guide [take_guides $net] {
+        lassign $guide layer via_layer
+        if {[$layer getRoutingLevel] > [$clock_top getRoutingLevel]} {
+            foreach clock_level $clock_levels {
+                if {[[$tech findRoutingLayer $clock_level] getDirection] eq [$layer getDirection]} {
+                    set layer [$tech findRoutingLayer $clock_level]
+                }
+            }
+            set via_layer $layer
+            incr lowered
+        } elseif {$via_layer ne "NULL" && [$via_layer getRoutingLevel] > [$clock_top getRoutingLevel]} {
+            set via_layer $layer
+        }
+        lappend guides [lreplace $guide 0 1 $layer $via_layer]
+    }
+    give_guides $net $guides
+}
+puts "route: $lowered trunk guides moved down to the clock layers"
+
 set_routing_layers -signal $clock_layers -clock $clock_layers
 pin_access -via_access_layer $clock_bottom
 set set_aside {}

@@ -193,22 +193,41 @@ puts "retime: $buffered loaded register clock pins buffered"
 # chain aims 0.15 ns past the lead, since the trial route read the read data
 # registers 0.08 ns late against extraction in run T10 and 0.44 ns late in
 # run T11, whose two buffers (0.26 ns) left them 0.43 ns early at sign-off.
+#
+# The chain goes in at the head of the gate's own branch, the highest buffer
+# whose net feeds nothing else, since the branch runs down a channel and the
+# chain beside a gate in the south strip crowded the clock layers at the
+# channel's mouth: in run T12 the global route took the branch to TopMetal1
+# there.
 foreach {name lead} $gate_leads {
     set clock_pin [get_pins $name/CLK]
-    set location [inst_xy [get_cells $name]]
+    set head_pin $clock_pin
+    while {1} {
+        set net [get_nets -of_objects $head_pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq "" || [llength [get_pins -of_objects $net -filter "direction == input"]] > 1} {
+            break
+        }
+        set buffer [get_cells -of_objects $driver]
+        if {![string match sg13g2_buf_* [get_property $buffer ref_name]]} {
+            break
+        }
+        set head_pin [get_pins -of_objects $buffer -filter "direction == input"]
+    }
+    set location [inst_xy [get_cells -of_objects $head_pin]]
     set start_arrival [get_property $clock_pin arrival_max_rise]
     set added 0
     while {[get_property $clock_pin arrival_max_rise] - $start_arrival < $lead + 0.15} {
         if {$added == 12} {
             error "retime: twelve buffers do not make up the lead of $name"
         }
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin -location $location \
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $head_pin -location $location \
             -buffer_name gate_delay_$added -net_name gate_delay_net_$added
-        [sta::sta_to_db_net [get_nets -of_objects $clock_pin]] setSigType CLOCK
+        [sta::sta_to_db_net [get_nets -of_objects $head_pin]] setSigType CLOCK
         estimate_parasitics -placement
         incr added
     }
-    puts [format "retime: %s gets %d buffers ahead of its clock pin, %.3f ns" $name $added \
+    puts [format "retime: %s gets %d buffers ahead of %s, %.3f ns" $name $added [get_full_name $head_pin] \
         [expr {[get_property $clock_pin arrival_max_rise] - $start_arrival}]]
 }
 
