@@ -59,7 +59,9 @@ set setup_margin 0.02
 set hold_misses [expr {[sta::worst_slack_scene [sta::find_scene fast] min] < $hold_margin * 1e-9 \
     || [sta::worst_slack_scene [sta::find_scene slow] min] < $hold_margin * 1e-9}]
 set setup_misses [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < $setup_margin * 1e-9}]
-if {!$hold_misses && !$setup_misses} {
+set slew_misses [sta::max_slew_violation_count]
+puts "eco: $slew_misses pins over their slew limit"
+if {!$hold_misses && !$setup_misses && $slew_misses == 0} {
     puts "eco: no endpoint misses, database kept as routed"
     write_db build/$level/8_eco.odb
     exit
@@ -77,6 +79,13 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+# Slews are repaired first, with a small margin for the sign-off extraction.
+# In run T12 a descriptor write register drove a table's data pin at
+# 0.610 ns against its limit of 0.595 ns once extracted, although the tree
+# stage had kept a margin of a fifth on its estimates.
+if {$slew_misses > 0} {
+    repair_design -slew_margin 5
+}
 if {$hold_misses} {
     repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
 }

@@ -396,9 +396,29 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 0 router markers; sign-off DRC clean (extra rules left out)
      - 174,570 (sign-off)
+   * - F7
+     - ``pcg_lane``
+     - GDS and ECO stage
+     - trunk nets routed first and alone on Metal4 and Metal5, tree cells off single reserved tracks (commit b589015)
+     - +0.020 (extracted)
+     - 0
+     - +0.021 (extracted)
+     - 0
+     - 0 router markers; rule check 0
+     - not recorded
+   * - T11
+     - ``nufenen_pcg``
+     - GDS, ECO stage, sign-off of slack, clocks, electrical, routing and antenna
+     - wide clock nets split, the read data gate delayed, core clock pin between the descriptor halves, trunk-first route, lane F6
+     - +0.025 (sign-off)
+     - 0
+     - +0.068 (sign-off)
+     - 0
+     - 0 router markers; rule check 0
+     - not recorded
 
 Synthesis S2 (``synth -noabc``, Q = 6) gives the cell counts: lane 16,612 without buffers and ties (19,404 with its 2,791 tie cells), top 2,638 (3,823). Hold at placement is with ideal clocks and is not judged before the clock tree.
 
 Synthesis S3, with one datapath per bank pair, gives the lane 18,777 cells without buffers and ties (21,759 with them) and 2,469 flops. L6 to L15 and T2 are on S3. The lanes of T1 and earlier runs had the outline 743.04 x 1,379.70 um.
 
-See the records "Lane adders after synthesis" for L1 to L4, "Lane timing repair at placement" for L5, "Lane clock tree and first global route" for C1 and R1, "Lane floorplan for routing" for L6 to L15, "Lane with upright banks" for L16 to L21 and the sign-off runs F3 to F5, "Top to GDS and sign-off" for T3 to T7, "Top against the corrected lane views" for T8 to T10, "Hold margins and the ECO stage" for F6 and the ECO stage, and "Rule check: clock trunks and the reserved tracks" for the rule check. "Lane first pass to GDS and sign-off" has F1 and F2, and "Scan shift and four-state checks" the project's own checks.
+See the records "Lane adders after synthesis" for L1 to L4, "Lane timing repair at placement" for L5, "Lane clock tree and first global route" for C1 and R1, "Lane floorplan for routing" for L6 to L15, "Lane with upright banks" for L16 to L21 and the sign-off runs F3 to F5, "Top to GDS and sign-off" for T3 to T7, "Top against the corrected lane views" for T8 to T10, "Hold margins and the ECO stage" for F6 and the ECO stage, "Rule check: clock trunks and the reserved tracks" for the rule check and F7, "Top clock tree: the read data gate" for T11 and T12, and "Release 1.0" for the release run. "Lane first pass to GDS and sign-off" has F1 and F2, and "Scan shift and four-state checks" the project's own checks.

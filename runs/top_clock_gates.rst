@@ -42,3 +42,13 @@ In T11 the trial route read the gate's lead as 0.225 ns after the split, and two
      - +0.068 ns
 
 T11 is the flow of commit b589015 before its last two changes (the feedback gates of the self-test flags placed with their registers, and the chain's aim), on the lane views of F6, 6 threads. Its sign-off ran only the slack, clocks, electrical, routing and antenna checks, and both pending rows for these items were then removed. T11's worst setup path was ``bist_done``'s own hold loop, which ran from the register beside its south pin to the band and back (6.9 ns of the 7.5 ns cycle).
+
+Run T12
+-------
+
+T12 is the top on the lane views of F7, first with the flow of commit b589015. It stopped twice:
+
+- At the route stage, detailed placement failed on 40 buffers (DPL-0036). One chained rebuffer had been removed, and the wire repair that follows it read every net over a lane as long on the global routes and added 778 buffers, of which those over the lanes found no site. The top's route stage no longer removes chained rebuffers (commit 044738f).
+- At the detailed route, the trunk route refused a guide on TopMetal1 (DRT-0155). The read data gate's branch runs down the channel between lanes 2 and 3, and at the channel's mouth in the south strip a TopMetal1 strap's via stacks and four reserved tracks leave few Metal4 tracks in one gcell, so the global route bridged 22 um on TopMetal1. The net was already of clock type. The route stage now moves any trunk guide above the clock layers down to the clock layer of its direction before the trunk route, where the trunks route alone (commit 71e8ee5). The same commit puts the gate's delay chain at the head of its branch, in the band, where it crowds no channel.
+
+With both fixes, the trial route read the gate's lead as 0.423 ns, five buffers went in at the head of its branch (0.653 ns on placement parasitics), the 210 trunk nets routed alone in 21 s and the rest in 646 s, and the ECO stage added 55 cells and left extracted setup +0.016 ns and hold +0.067 ns. The rule check found 0 clock, 0 padding and 0 reserved-track faults on T12's final database.
