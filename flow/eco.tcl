@@ -79,12 +79,44 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
-# Slews are repaired first, with a small margin for the sign-off extraction.
-# In run T12 a descriptor write register drove a table's data pin at
-# 0.610 ns against its limit of 0.595 ns once extracted, although the tree
-# stage had kept a margin of a fifth on its estimates.
+# Slews are repaired first. In run T12 a descriptor write register drove a
+# table's data pin at 0.610 ns against its limit of 0.595 ns once extracted,
+# although the tree stage had kept a margin of a fifth on its estimates, and
+# repair_design left it as it was on these parasitics. The driver of each
+# pin over its limit is sized up one step instead.
 if {$slew_misses > 0} {
-    repair_design -slew_margin 5
+    set sized 0
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set slew_report [sta::redirect_string_end]
+    foreach line [split $slew_report "\n"] {
+        if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
+            error "eco: no larger cell for $master driving $name"
+        }
+        set larger ""
+        foreach step {2 4 8 16} {
+            set candidate $stem[expr {$drive * $step}]
+            if {[get_lib_cells -quiet */$candidate] ne ""} {
+                set larger $candidate
+                break
+            }
+        }
+        if {$larger eq ""} {
+            error "eco: no larger cell for $master driving $name"
+        }
+        replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+        puts "eco: [get_full_name $cell] sized up from $master to $larger for $name"
+        incr sized
+    }
+    if {$sized == 0} {
+        error "eco: $slew_misses pins over their slew limit, none found in the report"
+    }
 }
 if {$hold_misses} {
     repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
