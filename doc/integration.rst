@@ -3,7 +3,7 @@ Nufenen-PCG integration
 
 Nufenen-PCG reaches the chip as one hard block, ``nufenen_pcg``. It holds the three table memories, the top's own logic and four copies of the hardened lane ``pcg_lane``, and it is placed from its GDS, abstract, timing views and constraints. The chip never places a lane. The lane's views are handed off as well, for flat timing and for checks that look inside the block.
 
-The design is not signed off. The lane passes every sign-off check (run F6). The top passes every check but port skew and one clock buffer's fanout (run T10). Most figures below come from runs F5 and T7 and name their run, so that the release run's figures can replace them row by row. The ports and registers are specified in *Nufenen-PCG interface*, and the sizes are derived in *Nufenen-PCG implementation plan*.
+The design is not signed off. Both levels pass every sign-off check in the release run R1 (release 1.0, commit 340f3f6), but timing across the hierarchy, timed flat from both levels' netlists, misses (see Open items). Figures from R1 name it. Those that name earlier runs (T7 and F5) were not measured again, and the floorplan, pins and grid they describe are unchanged since, except the core clock pin. The ports and registers are specified in *Nufenen-PCG interface*, and the sizes are derived in *Nufenen-PCG implementation plan*.
 
 Outline and placement
 ---------------------
@@ -104,7 +104,7 @@ Positions are pin centres in the hand-off abstract of T7.
      - 10
    * - Clocks
      - ``core_clk``, ``mgmt_clk``
-     - north, Metal4, x 1,675.20, and west, Metal5, y 1,732.96
+     - north, Metal4, x 1,210.08 (between the two descriptor tables), and west, Metal5, y 1,732.96
      -
      -
      -
@@ -164,31 +164,31 @@ Both clock pins are driven by ``sg13g2_buf_4`` in the constraints. The clocks ar
      - 62.2 fF
      - hand-off views of T7
    * - Mean arrival at the top's registers, slow / fast
-     - 2.650 / 1.182 ns
-     - 0.828 / 0.362 ns
-     - T7
+     - 3.145 / 1.415 ns
+     - 0.800 / 0.353 ns
+     - R1
    * - Port registers, furthest from the mean, slow / fast
-     - 0.365 / 0.200 ns (``drain_idle``, limit 0.5 ns)
-     - 0.034 / 0.013 ns (limit 0.6 ns)
-     - T7
+     - 0.372 / 0.213 ns (``drain_idle``, limit 0.5 ns)
+     - 0.031 / 0.013 ns (limit 0.6 ns)
+     - R1
    * - Clock tree path in the top's view, slow / fast
      - 0.750 to 2.815 / 0.411 to 1.411 ns
      - 0.639 to 0.731 / 0.296 to 0.339 ns
      - hand-off views of T7
    * - Arrival at every register clock pin, both levels, slow
-     - 0.846 to 3.270 ns over 10,910 register clock pins, latest in ``u_lane2`` (limit 5.1 ns)
+     - 0.820 to 3.721 ns over 10,912 register clock pins, latest at ``drain_idle`` (limit 5.1 ns)
      - counted with ``core_clk``
-     - T7 with F5
+     - R1
    * - Arrival at every register clock pin, both levels, fast
      - pending
      - pending
      - pending
    * - Worst register clock slew, typical
-     - 171.5 ps at ``u_reset.g_lane_reset[3].released`` (limit 150 ps)
+     - 120.6 ps at ``u_drain.lanes_open`` (limit 150 ps)
      -
-     - T7
+     - R1
 
-Inside a lane the clock reaches its registers 1.826 ns after the lane pin on average at the slow corner and 0.798 ns at the fast corner, its port registers lie within 0.157 ns and 0.073 ns of that mean, and its worst clock slew is 93.3 ps at the typical corner (F5). The lane's views give clock tree paths of 0.945 to 1.709 ns (slow) and 0.463 to 0.816 ns (fast) (hand-off views of F5).
+Inside a lane the clock reaches its registers 1.829 ns after the lane pin on average at the slow corner and 0.804 ns at the fast corner, its port registers lie within 0.152 ns and 0.073 ns of that mean, and its worst clock slew is 95.2 ps at the typical corner (R1). The lane's views give clock tree paths of 0.945 to 1.709 ns (slow) and 0.463 to 0.816 ns (fast) (hand-off views of F5).
 
 Resets
 ------
@@ -253,16 +253,16 @@ The chip's grid must connect on TopMetal2, with TopVia2 onto those TopMetal1 pin
      - Run
    * - ``pcg_lane``
      - 1.5%
-     - 0.159% (1.90 mV)
-     - 0.134% (1.60 mV)
-     - 31.16 mW
-     - F5
+     - 0.160% (1.92 mV)
+     - 0.134% (1.61 mV)
+     - 31.64 mW
+     - R1
    * - ``nufenen_pcg``, to the lane pins and the top's cells
      - 1.0%
-     - 0.459% (5.51 mV)
-     - 0.432% (5.18 mV)
-     - 133.1 mW, lanes included
-     - T7
+     - 0.466% (5.60 mV)
+     - 0.438% (5.26 mV)
+     - 136.1 mW, lanes included
+     - R1
    * - Chip grid to the block pins
      - pending
      - pending
@@ -399,18 +399,18 @@ On the installed kit the first command prints ``make_rules: 39 padded masters, M
      - Run
    * - ``pcg_lane``
      - 417
-     - 704
      - 0
      - 0
-     - F4
+     - 0
+     - R1
    * - ``nufenen_pcg``
-     - 163
-     - 261
+     - 210
      - 0
-     - 1
-     - T7
+     - 0
+     - 0
+     - R1
 
-Every clock finding is a trunk stretch on Metal2 or Metal3 where the router reaches a tree buffer's pin. The one top wire on a reserved track is a Metal4 jog of ``net5767`` across the track at x = 816.00 um (y 1,476.00 um), on the east edge of ``u_lane0``.
+The detailed route stage routes the trunk nets first and alone on Metal4 and Metal5, with their access points stacked straight up to Metal4, and holds them while the other nets route. Earlier runs, routed in one pass, had up to 704 trunk stretches on Metal2 and Metal3 beside the tree buffers' pins (record "Rule check: clock trunks and the reserved tracks").
 
 Note the following when the check runs on the chip's database:
 
@@ -421,7 +421,7 @@ Note the following when the check runs on the chip's database:
 Views
 -----
 
-``make handoff`` writes the views of both levels to ``build/handoff/LEVEL/``. Those handed off now come from the databases of T7 and F5.
+``make handoff`` writes the views of both levels to ``build/handoff/LEVEL/``. Those handed off come from the final databases of R1, and the record "Release 1.0" lists them with their sizes.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +472,7 @@ The hand-off parasitics are the kit's nominal extraction. Sign-off extracts each
 
 These figures rest on an abstract or a typical-only model:
 
-- T7's sign-off slack, port skew and clock balance time the lanes by timing views that were written without the extracted parasitics read. Flat timing of T7 with F5 differs (see Open items). The views handed off now read them, but the top has not been placed and routed against such views.
+- R1's sign-off slack, port skew and clock balance time the lanes by their timing views, written one corner a session with the extracted parasitics read. Flat timing of R1 differs (see Open items).
 - T7's power and static drop take each lane at the power of its own run (F5). Both are at the typical corner only, as is the clock slew limit.
 - T7's LVS compares each lane at its edge, and its DRC leaves out the kit's extra rules. The lane's own sign-off (F5) runs both in full on the GDS that the top places.
 - The top's antenna check sees the lanes only through their abstract, which has no antenna areas.
@@ -488,18 +488,9 @@ The sign-off misses stand in the pending list with their figures. The project's 
    * - Key
      - Figure
      - Run
-   * - ``nufenen_pcg:clocks``
-     - port skew 0.688 ns at the slow corner (limit 0.5 ns): the drain's read data registers are clocked 0.69 ns before the mean of the port registers
-     - T10
-   * - ``nufenen_pcg:electrical``
-     - fanout 32 (limit 8) at ``clkbuf_0_u_drain.rdata_clk``, the root of the same tree
-     - T10
    * - ``flat_timing``
-     - setup -0.009 ns at ``u_drain.lanes_open`` at the slow corner; hold -0.024 ns on 4 endpoints at the fast corner (lane 0's drain address registers and two spike-port registers)
-     - T10 with F6
-   * - ``rule_check``
-     - lane 704 clock trunk stretches and 2 padding faults, top 286 clock trunk stretches; no reserved-track wire
-     - F6, T10
+     - setup -0.115 ns on 2 endpoints at ``u_drain.lanes_open`` at the slow corner, whose input chain of buffers runs up over lane 1 to the band and back; hold -0.060 ns on 29 input-port paths into top registers at the fast corner, whose budgets flat timing takes from the mean register of the whole die, 0.09 ns earlier than the top's own mean, against which the hand-off constraints time them (the top's sign-off passes them by 0.028 ns)
+     - R1
 
 The hand-off has these further open points:
 

@@ -352,7 +352,7 @@ The die is as wide as four lanes, three channels and a margin of one strap pitch
 
 The keep-out for the process monitor and its ESD clamp is blocked for placement and every routing layer. The south strip below the lanes holds rows, so the drain front end stands there beside the drain pins at the east end, and the self-test and scan pins' first cells beside theirs. The band holds the three tables against the north edge with their pins facing south (population table, then the two descriptor halves) and the top's own logic. Spike, register port, the management clock and the resets enter on the west edge within the band. The core clock enters on the north edge through the 4.8 um gap between the two descriptor halves, near the middle of the lane row where its tree's root lies, so the tree reaches the lanes, the band and the south strip without a trunk from the west edge, and its trunk reaches the band on Metal4 without crossing a table. The drain pins sit on the east edge beside the south strip, on Metal3 and Metal5, and scan and self-test pins on the south edge. The drain's idle flag is the exception: its register takes its inputs from the band and is read there by the self-test and the status register, so its pin stands on the east edge beside the band, between the east lane and the keep-out, with its register beside it.
 
-The top's register tree has all its nodes in the band, so a leaf in the south strip hangs on a branch that runs down a channel. A stage between the clock tree and the global route moves each such branch that comes more than 0.25 ns after the mean register up the tree, to a node earlier by its lateness, on the parasitics of a trial global route, takes out the tree stage's hold buffers for the route stage to put in again, and gives each register clock pin that slews slowly on the trial route a buffer of its own. A clock gate whose registers come more than 0.15 ns before the mean register gets buffers in series ahead of its clock pin until they make up the lead, since the tree builder balances gated branches coarsely (the drain's read data registers came 0.69 ns early in run T10, over the port skew limit of 0.5 ns).
+The top's register tree has all its nodes in the band, so a leaf in the south strip hangs on a branch that runs down a channel. A stage between the clock tree and the global route moves each such branch that comes more than 0.25 ns after the mean register up the tree, to a node earlier by its lateness, on the parasitics of a trial global route, takes out the tree stage's hold buffers for the route stage to put in again, and gives each register clock pin that slews slowly on the trial route a buffer of its own. A clock gate whose registers come more than 0.15 ns before the mean register gets buffers in series at the head of its own branch until they make up the lead and 0.15 ns more, since the tree builder balances gated branches coarsely (the drain's read data registers came 0.69 ns early in run T10, over the port skew limit of 0.5 ns).
 
 Each lane takes the descriptor and self-test buses, its clock, its reset and its number on its north edge, 143 to 248 um from its west side. In the east lane that window ends 9 um short of the keep-out, so every lane reaches it from the band. Each lane input, and each gate of the top that a lane output drives, has an antenna diode beside it, since the lane's abstract carries no antenna areas.
 
@@ -391,8 +391,8 @@ Route and ECO
 Setup and hold are repaired at the tree stage, at the global route and once more on the extracted parasitics:
 
 - The top's global route keeps 0.2 ns of setup margin and 0.08 ns of hold margin, since its long nets read slower and its hold better on the global routes than once extracted. The lane keeps 0.05 ns and 0.04 ns.
-- The trunk nets are detailed-routed first and alone, on Metal4 and Metal5, with access points that stack vias from the pin straight up to Metal4. They are then held as fixed wiring while every other net routes. Tree cells whose pin spans a single reserved Metal4 track move one site aside before the global route, since no straight via stack reaches such a pin.
-- The ECO stage extracts the routed level in a session of its own, reads the slow and fast corners (capacitance scaled by 1.12 and 0.88), repairs hold and then setup wherever they miss by a margin of 0.02 ns (hold 0.07 ns at the top, whose input paths flat timing reads up to 0.06 ns worse), legalizes only the new and resized cells, and routes the changed nets again. It extracts once more and reports what it leaves.
+- The trunk nets are detailed-routed first and alone, on Metal4 and Metal5, with access points that stack vias from the pin straight up to Metal4. They are then held as fixed wiring while every other net routes. A trunk guide that the global route put above the clock layers, where a strap's via stacks crowd a channel's mouth, moves down to the clock layer of its direction first. Tree cells whose pin spans a single reserved Metal4 track move one site aside before the global route, since no straight via stack reaches such a pin.
+- The ECO stage extracts the routed level in a session of its own, reads the slow and fast corners (capacitance scaled by 1.12 and 0.88), repairs hold and then setup wherever they miss by a margin of 0.02 ns (hold 0.07 ns at the top, whose input paths flat timing reads up to 0.06 ns worse), sizes up the driver of any pin over its slew limit, legalizes only the new and resized cells, and routes the changed nets again. It extracts once more and reports what it leaves.
 - Port registers whose pins lie far from their logic (the drain's idle flag on the east edge, the self-test's start, done and fail flags on the south edge) are placed beside their pins, and their other paths take a whole cycle. The lanes' ready flags and the self-test's table compare are registered once on the way for that reason, and the ready flags' sample register stands on the south row below the middle of the lanes' ready pins.
 - A register clock pin whose net slews over 150 ps on a trial route, or whose net carries over 0.25 pF, gets a buffer of its own.
 

@@ -416,6 +416,26 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 0 router markers; rule check 0
      - not recorded
+   * - R1
+     - ``pcg_lane``
+     - release run: GDS, ECO stage, full sign-off with ``--record``
+     - flow of commit 340f3f6 (lane ECO stage of 71e8ee5), 8 threads
+     - +0.103 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC clean; rule check 0
+     - 409,675 (sign-off)
+   * - R1
+     - ``nufenen_pcg``
+     - release run: GDS, ECO stage, full sign-off with ``--record``
+     - flow of commit 340f3f6 on the lane of R1, 8 threads
+     - +0.069 (sign-off)
+     - 0
+     - +0.028 (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC clean (extra rules left out); rule check 0
+     - 178,775 (sign-off)
 
 Synthesis S2 (``synth -noabc``, Q = 6) gives the cell counts: lane 16,612 without buffers and ties (19,404 with its 2,791 tie cells), top 2,638 (3,823). Hold at placement is with ideal clocks and is not judged before the clock tree.
 
