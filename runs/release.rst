@@ -47,7 +47,7 @@ Verdicts and figures
      - SIGNOFF PASS (30 passed, 4 not applicable)
    * - ``signoff run --release``
      - SIGNOFF PASS (30 passed, 4 not applicable)
-     - {{release_top}}
+     - SIGNOFF PASS (31 passed, 3 not applicable)
    * - Setup slack, every mode, slow corner
      - +0.103 ns
      - +0.069 ns

@@ -4,7 +4,7 @@ Nufenen-PCG is the procedural connectivity generator of a neuromorphic chip, in 
 
 ![Routed top level, release run R1: Metal2 blue, Metal3 green, Metal4 red, Metal5 purple, TopMetal1 straps yellow; the lanes are their abstracts](runs/pictures/nufenen_pcg_route.png)
 
-Release 1.0 is commit 340f3f6 (tag `v1.0`), built by the release run R1 (record "Release 1.0" in `runs/`). Both levels give SIGNOFF PASS in that run: the lane with setup +0.103 ns and hold +0.052 ns, the top with setup +0.069 ns and hold +0.028 ns, DRC and LVS clean at both levels (the top's DRC without the kit's extra rules). The rule check finds 0 violations on both routed databases.
+Release 1.0 is the commit tagged `v1.0`. Its flow, RTL and constraints are those of commit 340f3f6, which built the release run R1 (record "Release 1.0" in `runs/`), and the commits after 340f3f6 up to the tag change only records, documents and the pending list. Both levels give SIGNOFF PASS in that run: the lane with setup +0.103 ns and hold +0.052 ns, the top with setup +0.069 ns and hold +0.028 ns, DRC and LVS clean at both levels (the top's DRC without the kit's extra rules). `signoff run --release` gives SIGNOFF PASS at both levels on R1's databases. The rule check finds 0 violations on both routed databases.
 
 The design is **not signed off**, because timing across the hierarchy, the project's own flat timing of the top with its four lanes, misses. Setup misses by 0.115 ns at the drain's sample of the lanes' ready flags, whose buffer chain runs up over a lane to the band and back, and hold misses by 0.060 ns on 29 input-port paths, whose budgets flat timing takes from the mean register of the whole die, 0.09 ns earlier than the top's own mean at which sign-off passes them. Both stand in `signoff/pending`. The run also did not go through at one commit: it started from an empty build folder at commit 044738f and went on in the same folder at later commits, as its record sets out. The RTL is frozen (see below).
 
