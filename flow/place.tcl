@@ -186,6 +186,46 @@ proc feedback_cells {register} {
     return [lsort -unique [lmap inst $after {expr {$inst in $before ? $inst : [continue]}}]]
 }
 
+# The gate that drives a register's D pin is set beside the register, and
+# the buffers that the timing-driven placement strung on the gate's nets,
+# each with one load, are taken out, so that the repair below buffers those
+# nets again from where their cells now stand.
+proc gate_beside {register} {
+    set strung {}
+    set net [[$register findITerm D] getNet]
+    set gate [cell_driver $net]
+    while {$gate ne "NULL" && [string match sg13g2_buf_* [[$gate getMaster] getName]] \
+        && [llength [cell_loads $net]] == 1} {
+        lappend strung [$gate getName]
+        set net [[$gate findITerm A] getNet]
+        set gate [cell_driver $net]
+    }
+    if {$gate eq "NULL" || ![logic_cell $gate]} {
+        error "place: no gate drives [$register getName]"
+    }
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set driver [cell_driver $net]
+        while {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]] \
+            && [llength [cell_loads $net]] == 1} {
+            lappend strung [$driver getName]
+            set net [[$driver findITerm A] getNet]
+            set driver [cell_driver $net]
+        }
+    }
+    lassign [$register getLocation] x y
+    lassign [$gate getLocation] old_x old_y
+    $gate setLocation $x $y
+    if {[llength $strung] > 0} {
+        remove_buffers {*}$strung
+    }
+    puts [format "place: %s set beside %s, %.0f um from where the placer left it, %d buffers on its nets taken out" \
+        [$gate getName] [$register getName] [microns [expr {abs($x - $old_x) + abs($y - $old_y)}]] [llength $strung]]
+}
+
 if {$level eq "nufenen_pcg"} {
     set core [$block getCoreArea]
     set die [$block getDieArea]
@@ -232,6 +272,18 @@ if {$level eq "nufenen_pcg"} {
     $sample setLocation $x [$core yMin]
     puts [format "place: %s set below the lanes' ready pins, %.0f um from where the placer left it" \
         [$sample getName] [microns [expr {abs($x - $old_x) + abs([$core yMin] - $old_y)}]]]
+
+    # The gate that combines the four flags goes with it, and so does the
+    # gate that joins the sample with the self-test's run flag for the
+    # drain_ready register, beside that register. Both had been placed
+    # near the sample's first place in the band. Left there, the first took
+    # the gate's output from the south strip up over the west lane to the
+    # band and back (17 buffers, 4.4 ns; flat setup missed by 0.115 ns in run
+    # R1), and the second ran the sample's path 2.9 mm up to the band and
+    # 3.8 mm back to the register (-0.060 ns after detailed route in a trial
+    # of the first fix alone).
+    gate_beside $sample
+    gate_beside [lindex [port_chain [$block findBTerm drain_ready]] end]
 }
 
 stitch_scan_chains
