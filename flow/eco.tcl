@@ -3,6 +3,13 @@ set level $::env(LEVEL)
 read_level_kit $level
 read_db build/$level/8_droute.odb
 set ::clock_tree_built 1
+# The top's input paths are repaired against an outside that launches
+# 0.12 ns before the top's mean register, since flat timing takes the mean
+# over the lanes' registers too, 0.09 ns earlier (run R1: flat hold -0.060 ns
+# on 29 input paths that the top's own timing passed at +0.028 ns).
+if {$level eq "nufenen_pcg"} {
+    set ::input_hold_lead 0.12
+}
 read_sdc constraints/${level}_func.sdc
 set_kit_rc
 
@@ -50,10 +57,9 @@ proc net_pins {block} {
     return $pins
 }
 
-# The top keeps more hold margin, because flat timing takes its port
-# budgets from the mean register of the whole die, lanes included, and read
-# the top's input paths up to 0.06 ns worse than the top's own extracted
-# timing (runs T10 and F6).
+# The top keeps more hold margin on every path: flat timing read the top's
+# input paths up to 0.06 ns worse than the top's own extracted timing (runs
+# T10 and F6); the input paths get the lead above besides.
 set hold_margin [dict get {pcg_lane 0.02 nufenen_pcg 0.07} $level]
 set setup_margin 0.02
 set hold_misses [expr {[sta::worst_slack_scene [sta::find_scene fast] min] < $hold_margin * 1e-9 \
@@ -70,13 +76,10 @@ if {!$hold_misses && !$setup_misses && $slew_misses == 0} {
 set cells_before [llength [$block getInsts]]
 set pins_before [net_pins $block]
 set masters_before {}
-set locked {}
+set locations {}
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked [$inst getName]
-    }
+    dict set locations [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
 # Slews are repaired first. In run T12 a descriptor write register drove a
@@ -126,22 +129,22 @@ if {$setup_misses} {
 }
 
 # PATCH
-# Unchanged cells stay locked while the new and resized ones are legalized.
-# Every net whose pins changed, or that reaches a new, resized or moved
-# cell, is routed again.
+# Unchanged cells are locked while the new, resized and moved ones are
+# legalized. They are locked only now, since setup repair may move a buffer
+# it had not made, and stopped on a locked one (ODB-0359, in a trial of the
+# top with a setup miss after detailed route). Every net whose pins changed,
+# or that reaches a new, resized or moved cell, is routed again.
 set touched {}
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]
+        || [dict get $locations $name] ne [$inst getLocation]} {
         lappend touched $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $name
     }
-}
-set locations {}
-foreach inst [$block getInsts] {
-    dict set locations [$inst getName] [$inst getLocation]
 }
 
 # The padding rule holds for the new cells too: without it two hold buffers
