@@ -31,26 +31,32 @@ set_load 0.020 [get_ports {reg_ack reg_error reg_rdata* drain_ready drain_rvalid
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
+# The outside may launch an input as early as the mean register clock. The
+# flow's ECO stage sets ::input_hold_lead (ns) to repair the input paths' hold
+# against an outside that launches that much earlier still: flat timing takes
+# the mean over the lanes' registers too, 0.09 ns before the top's own (run
+# R1). Sign-off and the hand-off views read the SDC with it unset.
+set input_min [expr {[info exists ::input_hold_lead] ? -$::input_hold_lead : 0.0}]
 set core_outside [at_mean_arrival core_clk]
 set mgmt_outside [at_mean_arrival mgmt_clk]
 
 set spike_inputs [get_ports {spike_valid spike_data*}]
 set_input_delay {*}$core_outside -max 3.0 $spike_inputs
-set_input_delay {*}$core_outside -min 0.0 $spike_inputs
+set_input_delay {*}$core_outside -min $input_min $spike_inputs
 set_output_delay {*}$core_outside -max 3.0 [get_ports spike_ready]
 set_output_delay {*}$core_outside -min 0.0 [get_ports spike_ready]
 
 set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set reg_outputs [get_ports {reg_ack reg_error reg_rdata*}]
 set_input_delay {*}$mgmt_outside -max 9.0 $reg_inputs
-set_input_delay {*}$mgmt_outside -min 0.0 $reg_inputs
+set_input_delay {*}$mgmt_outside -min $input_min $reg_inputs
 set_output_delay {*}$mgmt_outside -max 9.0 $reg_outputs
 set_output_delay {*}$mgmt_outside -min 0.0 $reg_outputs
 
 set drain_inputs [get_ports {drain_valid drain_addr*}]
 set drain_outputs [get_ports {drain_ready drain_rvalid drain_rdata* drain_idle}]
 set_input_delay {*}$core_outside -max 3.75 $drain_inputs
-set_input_delay {*}$core_outside -min 0.0 $drain_inputs
+set_input_delay {*}$core_outside -min $input_min $drain_inputs
 set_output_delay {*}$core_outside -max 3.75 $drain_outputs
 set_output_delay {*}$core_outside -min 0.0 $drain_outputs
 
@@ -71,11 +77,11 @@ for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
     }
 }
 set_input_delay {*}$core_outside -max 3.75 $test_inputs
-set_input_delay {*}$core_outside -min 0.0 $test_inputs
+set_input_delay {*}$core_outside -min $input_min $test_inputs
 set_output_delay {*}$core_outside -max 3.75 $test_outputs
 set_output_delay {*}$core_outside -min 0.0 $test_outputs
 set_input_delay {*}$mgmt_outside -max 3.75 $mgmt_scan_in
-set_input_delay {*}$mgmt_outside -min 0.0 $mgmt_scan_in
+set_input_delay {*}$mgmt_outside -min $input_min $mgmt_scan_in
 set_output_delay {*}$mgmt_outside -max 3.75 $mgmt_scan_out
 set_output_delay {*}$mgmt_outside -min 0.0 $mgmt_scan_out
 
@@ -94,9 +100,17 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
 # Both resets assert asynchronously and are released through synchronizers,
 # so a pin only has to reach its flops within one core_clk period and has no
 # removal check.
+# The flow's ECO stage times the pins' hold at the synchronizers as shift
+# mode does, since flat timing in shift mode missed the core reset
+# synchronizer's removal by 0.025 ns in a trial of the input lead alone.
 if {$sdc_mode ne "shift"} {
     set_max_delay 7.5 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]
-    set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
+    if {[info exists ::input_hold_lead]} {
+        set_input_delay {*}$core_outside -min $input_min [get_ports core_rst_n]
+        set_input_delay {*}$mgmt_outside -min $input_min [get_ports mgmt_rst_n]
+    } else {
+        set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
+    }
 }
 
 # While shifting, the pins drive every reset directly, the lanes' too, and
@@ -104,7 +118,7 @@ if {$sdc_mode ne "shift"} {
 # inputs of their own clock.
 if {$sdc_mode eq "shift"} {
     set_input_delay {*}$core_outside -max 3.75 [get_ports core_rst_n]
-    set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
+    set_input_delay {*}$core_outside -min $input_min [get_ports core_rst_n]
     set_input_delay {*}$mgmt_outside -max 3.75 [get_ports mgmt_rst_n]
-    set_input_delay {*}$mgmt_outside -min 0.0 [get_ports mgmt_rst_n]
+    set_input_delay {*}$mgmt_outside -min $input_min [get_ports mgmt_rst_n]
 }
