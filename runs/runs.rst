@@ -436,9 +436,49 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 0 router markers; sign-off DRC clean (extra rules left out); rule check 0
      - 178,775 (sign-off)
+   * - F8
+     - ``pcg_lane``
+     - final database and views, from an empty build folder on a new machine
+     - flow of 2904908 (the lane's flow of R1), 8 threads
+     - +0.046 (extracted)
+     - 0
+     - +0.020 (extracted)
+     - 0
+     - 0 router markers
+     - not recorded
+   * - T13
+     - ``nufenen_pcg``
+     - detailed route; ECO stage stopped (ODB-0359)
+     - the flags' and4 beside the ready sample, lane F8
+     - -0.060 (extracted, after detailed route)
+     - -0.060
+     - not reached
+     - 0
+     - 0 router markers
+     - not recorded
+   * - T14
+     - ``nufenen_pcg``
+     - final database, flat timing on the flow's extraction
+     - also the run flag's nor2b beside the drain_ready register, ECO lock after the repairs, input hold lead 0.12 ns
+     - +0.086 (extracted); flat +0.046
+     - 0
+     - +0.071 (extracted); flat shift -0.025
+     - 0
+     - 0 router markers
+     - not recorded
+   * - T15
+     - ``nufenen_pcg``
+     - ECO stage again from T14's detailed route, final database, flat timing on the flow's extraction
+     - the reset pins' hold at the synchronizers in the ECO stage
+     - +0.086 (extracted); flat +0.046
+     - 0
+     - +0.071 (extracted); flat +0.017
+     - 0
+     - 0 router markers
+     - not recorded
 
 Synthesis S2 (``synth -noabc``, Q = 6) gives the cell counts: lane 16,612 without buffers and ties (19,404 with its 2,791 tie cells), top 2,638 (3,823). Hold at placement is with ideal clocks and is not judged before the clock tree.
 
 Synthesis S3, with one datapath per bank pair, gives the lane 18,777 cells without buffers and ties (21,759 with them) and 2,469 flops. L6 to L15 and T2 are on S3. The lanes of T1 and earlier runs had the outline 743.04 x 1,379.70 um.
 
-See the records "Lane adders after synthesis" for L1 to L4, "Lane timing repair at placement" for L5, "Lane clock tree and first global route" for C1 and R1, "Lane floorplan for routing" for L6 to L15, "Lane with upright banks" for L16 to L21 and the sign-off runs F3 to F5, "Top to GDS and sign-off" for T3 to T7, "Top against the corrected lane views" for T8 to T10, "Hold margins and the ECO stage" for F6 and the ECO stage, "Rule check: clock trunks and the reserved tracks" for the rule check and F7, "Top clock tree: the read data gate" for T11 and T12, and "Release 1.0" for the release run. "Lane first pass to GDS and sign-off" has F1 and F2, and "Scan shift and four-state checks" the project's own checks.
+See the records "Lane adders after synthesis" for L1 to L4, "Lane timing repair at placement" for L5, "Lane clock tree and first global route" for C1 and R1, "Lane floorplan for routing" for L6 to L15, "Lane with upright banks" for L16 to L21 and the sign-off runs F3 to F5, "Top to GDS and sign-off" for T3 to T7, "Top against the corrected lane views" for T8 to T10, "Hold margins and the ECO stage" for F6 and the ECO stage, "Rule check: clock trunks and the reserved tracks" for the rule check and F7, "Top clock tree: the read data gate" for T11 and T12, "Release 1.0" for the release run, and "Flat timing: the drain's ready sample and the input paths' hold" for F8 and T13 to T15. "Lane first pass to GDS and sign-off" has F1 and F2, and "Scan shift and four-state checks" the project's own checks.
