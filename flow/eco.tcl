@@ -61,7 +61,7 @@ proc net_pins {block} {
 # input paths up to 0.06 ns worse than the top's own extracted timing (runs
 # T10 and F6); the input paths get the lead above besides.
 set hold_margin [dict get {pcg_lane 0.02 nufenen_pcg 0.07} $level]
-set setup_margin 0.02
+set setup_margin 0.06
 set hold_misses [expr {[sta::worst_slack_scene [sta::find_scene fast] min] < $hold_margin * 1e-9 \
     || [sta::worst_slack_scene [sta::find_scene slow] min] < $hold_margin * 1e-9}]
 set setup_misses [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < $setup_margin * 1e-9}]
@@ -124,8 +124,17 @@ if {$slew_misses > 0} {
 if {$hold_misses} {
     repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
 }
+# Setup is repaired by sizing and pin swaps only: on the routed database the
+# incremental global route holds no complete route for a net that buffering
+# would cut, and the lane's repair stopped there (RSZ-0074, found route to 1
+# pins, expected 2) in a closing run whose detailed route left -0.067 ns.
+# Sizing alone then reached -0.017 ns, with pin swaps +0.021 ns before the
+# patch was routed and -0.020 ns extracted after it; with a setup margin of
+# 0.06 ns, +0.041 ns and -0.019 ns. Sign-off's extraction read the lane's
+# setup 0.057 ns better than this stage's in R1.
 if {$setup_misses} {
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
+        -skip_buffering -skip_gate_cloning
 }
 
 # PATCH
