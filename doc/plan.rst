@@ -392,7 +392,7 @@ Setup and hold are repaired at the tree stage, at the global route and once more
 
 - The top's global route keeps 0.2 ns of setup margin and 0.08 ns of hold margin, since its long nets read slower and its hold better on the global routes than once extracted. The lane keeps 0.05 ns and 0.04 ns.
 - The trunk nets are detailed-routed first and alone, on Metal4 and Metal5, with access points that stack vias from the pin straight up to Metal4. They are then held as fixed wiring while every other net routes. A trunk guide that the global route put above the clock layers, where a strap's via stacks crowd a channel's mouth, moves down to the clock layer of its direction first. Tree cells whose pin spans a single reserved Metal4 track move one site aside before the global route, since no straight via stack reaches such a pin.
-- The ECO stage extracts the routed level in a session of its own, reads the slow and fast corners (capacitance scaled by 1.12 and 0.88), repairs hold and then setup wherever they miss by a margin of 0.02 ns (hold 0.07 ns at the top), sizes up the driver of any pin over its slew limit, legalizes only the new, resized and moved cells, and routes the changed nets again. At the top it repairs the input paths' hold against an outside that launches 0.12 ns before the top's mean register, since flat timing takes the port budgets from the mean register of the whole die, lanes included, which stands about 0.09 ns earlier (R1). It extracts once more and reports what it leaves.
+- The ECO stage extracts the routed level in a session of its own, reads the slow and fast corners (capacitance scaled by 1.12 and 0.88), repairs hold wherever it misses by a margin of 0.02 ns (0.07 ns at the top) and then setup by 0.06 ns, the setup by sizing and pin swaps only since buffering stops on the routed database (RSZ-0074), sizes up the driver of any pin over its slew limit, legalizes only the new, resized and moved cells, and routes the changed nets again. At the top it repairs the input paths' hold against an outside that launches 0.12 ns before the top's mean register, since flat timing takes the port budgets from the mean register of the whole die, lanes included, which stands about 0.09 ns earlier (R1). It extracts once more and reports what it leaves.
 - Port registers whose pins lie far from their logic (the drain's idle flag on the east edge, the self-test's start, done and fail flags on the south edge) are placed beside their pins, and their other paths take a whole cycle. The lanes' ready flags and the self-test's table compare are registered once on the way for that reason, and the ready flags' sample register stands on the south row below the middle of the lanes' ready pins, with the gate that combines the four flags beside it; the gate that joins the sample with the self-test's run flag stands beside the drain_ready register. The buffers that the timing-driven placement strung on those gates' nets while the sample stood in the band are taken out and the nets buffered again from the gates' new places.
 - A register clock pin whose net slews over 150 ps on a trial route, or whose net carries over 0.25 pF, gets a buffer of its own.
 
