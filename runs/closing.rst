@@ -111,3 +111,13 @@ Hand-off views
 --------------
 
 ``make handoff`` wrote the views of both levels from R2's final databases into ``build/handoff/`` (lane at 23:25, top at 23:46), each timing view in a session of its own corner. They are built, never committed.
+
+A third attempt: R3
+-------------------
+
+R3 tried the fix at the cause of R2's flat miss: the same flow with one change in the top's floorplan, ``scan_out[0]`` fixed at the west end of the south edge (x 4.32 um), beside the chains' inputs and under chain 0's stripe of band flops, where the pin placer had left it at x 1,675.6 um. At placement chain 0 then ended 1.66 mm from its pin instead of 2.83 mm, with 10.5 mm of added wire instead of 11.9 mm (a placement trial against R2's views). It ran as R2 did, from an empty build folder in a clean clone, from 00:21.
+
+- The lane came out as in the first closing attempt: -0.067 ns after detailed route, -0.019 ns extracted after its ECO stage, and SIGNOFF PASS with setup +0.116 ns and hold +0.054 ns (its figures were not entered in the committed records).
+- The top's placement repair took the self-test fail flag's path (``u_bist.table_fail_q`` in the band to ``bist_fail`` beside its pin on the south edge, 2.8 mm) from -1.453 ns to +0.078 ns, the route stage left -0.296 ns, and after detailed route the extracted setup was -0.774 ns there (and -0.074 ns at ``bist_done``). The self-test pins had moved by 3 um at most. The ECO stage's sizing could not mend it, and its legalization then stopped on the padding rule (``DPL-0011 Padding check failed (2)``, ``DPL-0033``), so the run ended without a top GDS.
+
+The change was not kept. R3 shows two more weaknesses, listed in the README: the self-test flags' 2.8 mm paths from the band to the south edge depend on the placement repair and vary by more than 0.7 ns between runs, and the ECO stage's legalization can fail the padding rule.

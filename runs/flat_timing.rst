@@ -89,4 +89,4 @@ Every run of the six passes, 0 endpoints below zero; the worst hold, +0.017 ns, 
 In the closing run
 ------------------
 
-The closing run R2 (commit 7a31587, record "Closing run R2") ran the check on sign-off's netlists and parasitics. Both of R1's misses are gone: ``u_drain.lanes_open`` has +4.160 ns of setup and ``drain_ready`` +1.826 ns (func, slow corner), and hold passes in every mode, +0.119 ns (slow) and +0.018 ns (fast). One new endpoint misses: setup -0.062 ns at ``scan_out[0]`` in func and bist, the output of scan chain 0, whose last flop is the core reset synchronizer's second stage on the west edge, 2.8 mm from the pin. Its budget, like the input paths' hold, loses about 0.09 ns when it counts from the die-wide mean. That record has the path and the fix it needs.
+The closing run R2 (commit 7a31587, record "Closing run R2") ran the check on sign-off's netlists and parasitics. Both of R1's misses are gone: ``u_drain.lanes_open`` has +4.160 ns of setup and ``drain_ready`` +1.826 ns (func, slow corner), and hold passes in every mode, +0.119 ns (slow) and +0.018 ns (fast). One new endpoint misses: setup -0.062 ns at ``scan_out[0]`` in func and bist, the output of scan chain 0, whose last flop is the core reset synchronizer's second stage on the west edge, 2.8 mm from the pin. Its budget, like the input paths' hold, loses about 0.09 ns when it counts from the die-wide mean. That record has the path and the fix it needs. A third attempt, R3, fixed that pin under the chain's flops and lost the top's own setup elsewhere (same record); it was not kept.

@@ -73,8 +73,9 @@ The top reads the lane through its abstract and timing views, written from the r
 
 Every sign-off miss stands in `signoff/pending` with its figure and cause, and the project's own checks that miss stand there under keys without a colon.
 
-- Timing across the hierarchy (R2): setup -0.062 ns on 1 endpoint, `scan_out[0]` in func and bist at the slow corner. The last flop of scan chain 0 is the core reset synchronizer's second stage, beside `core_rst_n` on the west edge, 2.8 mm from its pin on the south edge, and flat timing counts the output's budget from the mean register of the whole die, lanes included, about 0.09 ns earlier than the mean of the top's own registers against which the top's sign-off and its hand-off constraints time it. The fix belongs in the scan stitch (end each chain on the segment nearest its output pin) or in the output budgets' repair; neither has been run.
+- Timing across the hierarchy (R2): setup -0.062 ns on 1 endpoint, `scan_out[0]` in func and bist at the slow corner. The last flop of scan chain 0 is the core reset synchronizer's second stage, beside `core_rst_n` on the west edge, 2.8 mm from its pin on the south edge, and flat timing counts the output's budget from the mean register of the whole die, lanes included, about 0.09 ns earlier than the mean of the top's own registers against which the top's sign-off and its hand-off constraints time it. A run that fixed that pin at the west end of the south edge, under the chain's flops (R3, record "Closing run R2"), shortened the chain's last hop from 2.83 to 1.66 mm at placement but missed the top's setup by 0.774 ns after detailed route at the self-test fail flag and stopped in the ECO stage, so the change was not kept.
 - The top's ECO stage repairs the input paths' hold against an outside 0.12 ns before the top's mean register, and the reset pins' hold at their synchronizers, through a variable that only that stage sets in the constraints (`input_hold_lead`). Its setup repair sizes cells and swaps pins but does not buffer, since buffering stops on a routed database (RSZ-0074).
+- The self-test flags' paths from the band to their registers beside the south-edge pins (2.8 mm) depend on the placement repair and varied by more than 0.7 ns between runs (R3: -0.774 ns at `bist_fail` after detailed route), and the ECO stage's legalization can stop on the padding rule (DPL-0033 in R3).
 - The detailed router does not repeat exactly at a fixed thread count here: the lane's route of the first closing attempt diverged from F8's at the same placement, and left -0.067 ns against +0.017 ns, which the ECO stage then repaired (record "Closing run R2").
 - The top's DRC leaves out the kit's extra rules (`decks.extra_rules = false` in `signoff/nufenen_pcg.toml`), as a release of over 10,000 cells does. Over the top's flat layout two of their decks ran for more than 1 h 45 min without ending. The lane's own sign-off runs them in full on the GDS that the top places four times.
 - Mutant survivors that no port test can see are listed with their reasons in the record "Scan shift and four-state checks". The self-test with a failing memory runs in a planted-fault bench of its own, whose probes reach inside the design, so it counts for mutants but not at a release.
