@@ -365,7 +365,7 @@ The top has 20 chains, and no chain mixes clock domains. Chain lengths come from
      - both 40 ns from the tester
      - straight from the pins, the lanes' too, and held high while shifting, as in the scan shift simulation
 
-``scan_en`` is also the test enable of every clock gate. Capture (``scan_mode`` 1, ``scan_en`` 0) has no constraint mode of its own and is not simulated.
+``scan_en`` is also the test enable of every clock gate. Each of the top's scan outputs passes an AND gate with ``scan_mode`` beside its pin, so the outputs stay low in the functional modes, as the RTL ties them, and no functional path reaches them. Capture (``scan_mode`` 1, ``scan_en`` 0) has no constraint mode of its own and is not simulated.
 
 The self-test starts on a rising edge of ``bist_start`` (sampled low, then high) while no test runs. The block closes ``spike_ready``, ``drain_ready`` and register access to the tables, lets the traffic in flight finish, and runs March C- over all 19 memories, through port A of the banks and the tables' single port first and then through port B of the banks. ``bist_done`` is low from reset and during the test, and ``bist_fail`` is valid while ``bist_done`` is high. ``STATUS`` holds the same flags, but any register access during the test ends with ``reg_error``. The test takes 5,447 cycles from idle (bench ``bist`` on the RTL, in the sign-off run of T7). After a passing test every ``POP`` and ``DESC`` word reads 0, every accumulator word drains 0 and ``CTRL.ENABLE`` is 0, so the tables are reloaded as after a core reset.
 

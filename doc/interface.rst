@@ -150,7 +150,7 @@ Ports of ``nufenen_pcg``
      - out
      - 20
      - shift
-     - Chain outputs, in the same order
+     - Chain outputs, in the same order, low while ``scan_mode`` is 0
 
 The functional modes hold ``scan_mode`` and ``scan_en`` at 0.
 

@@ -294,7 +294,7 @@ Clocks, resets and modes
    * - ``shift``
      - ``scan_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz from the tester
 
-Both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain. While ``scan_mode`` is 1 the internal resets come straight from the pins. The lanes take a registered copy of the core reset from the top. Scan chains never mix clock domains, so no lockup latch is needed between domains. The top has three chains on ``core_clk`` and one on ``mgmt_clk``, and each lane has four.
+Both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain. While ``scan_mode`` is 1 the internal resets come straight from the pins. The lanes take a registered copy of the core reset from the top. Scan chains never mix clock domains, so no lockup latch is needed between domains. The top has three chains on ``core_clk`` and one on ``mgmt_clk``, and each lane has four. Every scan output of the top passes an AND gate with ``scan_mode`` at its pin, so it is low in the functional modes as the RTL ties it, and the functional modes time no path from a chain's last flop to the south edge.
 
 A reset of one domain leaves the other able to finish or refuse its current transfer. Because a core reset can land inside a table access, it invalidates both tables, and spikes are refused until software has reloaded them and set ``CTRL.ENABLE``.
 

@@ -298,4 +298,45 @@ proc stitch_scan_chains {} {
         }
     }
     close $report
+
+    # SCAN OUTPUT GATES
+    # The RTL holds every scan output low, and a stitched chain drives it from
+    # a functional flop in every mode. An AND with scan_mode at the pin keeps
+    # the outputs low outside shift, so the functional modes time no path to
+    # them. Left open, the core reset synchronizer reached scan_out[0] over
+    # 2.8 mm and missed flat setup by 0.062 ns in func and bist (run R2).
+    set scan_mode [$block findBTerm scan_mode]
+    if {$scan_mode eq "NULL"} {
+        return
+    }
+    set mode_net [$scan_mode getNet]
+    set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+    set core [$block getCoreArea]
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    set gates 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> bit]} {
+            continue
+        }
+        set chain_net [$bterm getNet]
+        set output_net [odb::dbNet_create $block "scan_out_gate_${bit}_out"]
+        set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$bit"]
+        $bterm disconnect
+        $bterm connect $output_net
+        [$gate findITerm A] connect $chain_net
+        [$gate findITerm B] connect $mode_net
+        [$gate findITerm X] connect $output_net
+
+        lassign [scan_center [$bterm getBBox]] x y
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$gate_master getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
+        set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+        set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        incr gates
+    }
+    puts "stitch_scan_chains: $gates scan outputs gated by scan_mode"
 }

@@ -412,6 +412,35 @@ dict for {y cells} $rows {
 check [expr {$tight == 0}] "padded cells keep $rules_padding_sites site free on each side ($tight too close)"
 
 # SCAN CHAINS
+# The port behind a net, back through buffers.
+proc source_port {net} {
+    for {set hops 0} {$net ne "NULL" && $hops < 100} {incr hops} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+# Buffers and inverters pass the shift data, and so does the AND that holds
+# a scan output low while scan_mode is low.
+proc chain_passes {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+        return 1
+    }
+    if {[regexp {^sg13g2_and2_\d+$} $master] && [[$iterm getMTerm] getName] eq "A"} {
+        return [expr {[source_port [[$inst findITerm B] getNet]] eq "scan_mode"}]
+    }
+    return 0
+}
+
 # A chain runs from scan_in through the scan data pins of its flops, or
 # through a lane, to scan_out. Placement repair may have put buffers on the
 # way, so each hop searches the buffer tree behind a net.
@@ -435,7 +464,7 @@ proc chain_next {net} {
             }
         }
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [chain_passes $iterm]} {
                 foreach output [[$iterm getInst] getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend pending [$output getNet]

@@ -24,6 +24,7 @@ INSTANCE = re.compile(r"^\s+([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s+\((.*?
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 ASSIGN = re.compile(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", re.M)
 PASSING = re.compile(r"^sg13g2_(buf|dlygate)")
+GATE = re.compile(r"^sg13g2_and2_")
 FLOP = re.compile(r"^sg13g2_s?df")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 RESULT = re.compile(r"^scan_shift: chain (\d+) clock (\d) expected (\d+) measured (-?\d+) errors (\d+) first_error (-?\d+)$")
@@ -84,7 +85,13 @@ def read_netlist(path):
         assigns = {plain(left): plain(right) for left, right in ASSIGN.findall(body)}
         passing = {pins["X"]: pins["A"] for master, _, pins in instances
                    if PASSING.match(master) and "X" in pins and "A" in pins}
-        modules[name] = {"ports": ports, "instances": instances, "assigns": assigns, "passing": passing}
+        module = {"ports": ports, "instances": instances, "assigns": assigns, "passing": passing}
+
+        # The top gates each scan output with scan_mode, which the shift holds high.
+        gates = {pins["X"]: pins["A"] for master, _, pins in instances
+                 if GATE.match(master) and {"A", "B", "X"} <= pins.keys() and trace(pins["B"], module) == "scan_mode"}
+        passing.update(gates)
+        modules[name] = module
     return modules
 
 
