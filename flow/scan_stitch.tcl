@@ -320,7 +320,12 @@ proc stitch_scan_chains {} {
         if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> bit]} {
             continue
         }
+        # A net that keeps the port's name would join the gate's input to the
+        # port again in the written netlist.
         set chain_net [$bterm getNet]
+        if {[$chain_net getName] eq [$bterm getName]} {
+            $chain_net rename "scan_out_gate_${bit}_in"
+        }
         set output_net [odb::dbNet_create $block "scan_out_gate_${bit}_out"]
         set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$bit"]
         $bterm disconnect
