@@ -3,7 +3,7 @@ Nufenen-PCG integration
 
 Nufenen-PCG reaches the chip as one hard block, ``nufenen_pcg``. It holds the three table memories, the top's own logic and four copies of the hardened lane ``pcg_lane``, and it is placed from its GDS, abstract, timing views and constraints. The chip never places a lane. The lane's views are handed off as well, for flat timing and for checks that look inside the block.
 
-The design is not signed off. Both levels pass every sign-off check in the closing run R2 (commit 7a31587), as they did in the release run R1 (release 1.0, commit 340f3f6), but timing across the hierarchy, timed flat from both levels' netlists, misses on one output path (see Open items). Figures from R2 name it, and those from R1 were not measured again in R2. Those that name earlier runs (T7 and F5) were not measured again, and the floorplan, pins and grid they describe are unchanged since, except the core clock pin. The ports and registers are specified in *Nufenen-PCG interface*, and the sizes are derived in *Nufenen-PCG implementation plan*.
+The design is signed off. Both levels pass every sign-off check in the closing run R4 (commit dca2ca3), and so do the project's own checks, timing across the hierarchy included. Figures from R4 name it, and those from R2 and R1 were not measured again in R4. Those that name earlier runs (T7 and F5) were not measured again, and the floorplan, pins and grid they describe are unchanged since, except the core clock pin. The ports and registers are specified in *Nufenen-PCG interface*, and the sizes are derived in *Nufenen-PCG implementation plan*.
 
 Outline and placement
 ---------------------
@@ -164,31 +164,31 @@ Both clock pins are driven by ``sg13g2_buf_4`` in the constraints. The clocks ar
      - 62.2 fF
      - hand-off views of T7
    * - Mean arrival at the top's registers, slow / fast
-     - 3.255 / 1.463 ns
-     - 0.804 / 0.357 ns
-     - R2
+     - 3.261 / 1.466 ns
+     - 0.805 / 0.357 ns
+     - R4
    * - Port registers, furthest from the mean, slow / fast
-     - 0.133 / 0.079 ns in func (``u_spike.skid_valid``, ``lane_drain_addr[4]``), 0.149 ns in shift (``u_bist.table_fail_q``), limit 0.5 ns
+     - 0.159 / 0.074 ns in func (``head_pop[5]``, ``lane_drain_addr[4]``), 0.184 ns in shift (``u_drain.lanes_open``), limit 0.5 ns
      - 0.032 / 0.016 ns (limit 0.6 ns)
-     - R2
+     - R4
    * - Clock tree path in the top's view, slow / fast
      - 0.750 to 2.815 / 0.411 to 1.411 ns
      - 0.639 to 0.731 / 0.296 to 0.339 ns
      - hand-off views of T7
    * - Arrival at every register clock pin, both levels, slow
-     - 0.824 to 3.577 ns over 10,912 register clock pins, latest at ``desc_wdata[0]`` (limit 5.1 ns)
+     - 0.824 to 3.575 ns over 10,912 register clock pins, latest at ``desc_wdata[0]`` (limit 5.1 ns)
      - counted with ``core_clk``
-     - R2
+     - R4
    * - Arrival at every register clock pin, both levels, fast
      - pending
      - pending
      - pending
    * - Worst register clock slew, typical
-     - 62.2 ps at ``desc_data[25]`` (limit 150 ps)
+     - 64.5 ps at ``desc_data[25]`` (limit 150 ps)
      -
-     - R2
+     - R4
 
-Inside a lane the clock reaches its registers 1.836 ns after the lane pin on average at the slow corner and 0.806 ns at the fast corner, its port registers lie within 0.157 ns and 0.076 ns of that mean, and its worst clock slew is 98.6 ps at the typical corner (R2). The lane's views give clock tree paths of 0.945 to 1.709 ns (slow) and 0.463 to 0.816 ns (fast) (hand-off views of F5).
+Inside a lane the clock reaches its registers 1.836 ns after the lane pin on average at the slow corner and 0.806 ns at the fast corner, its port registers lie within 0.157 ns and 0.076 ns of that mean, and its worst clock slew is 98.6 ps at the typical corner (R4, as in R2). The lane's views give clock tree paths of 0.945 to 1.709 ns (slow) and 0.463 to 0.816 ns (fast) (hand-off views of F5).
 
 Resets
 ------
@@ -256,13 +256,13 @@ The chip's grid must connect on TopMetal2, with TopVia2 onto those TopMetal1 pin
      - 0.160% (1.92 mV)
      - 0.134% (1.61 mV)
      - 31.64 mW
-     - R2
+     - R4
    * - ``nufenen_pcg``, to the lane pins and the top's cells
      - 1.0%
      - 0.467% (5.60 mV)
      - 0.438% (5.26 mV)
      - 136.0 mW, lanes included
-     - R2
+     - R4
    * - Chip grid to the block pins
      - pending
      - pending
@@ -402,13 +402,13 @@ On the installed kit the first command prints ``make_rules: 39 padded masters, M
      - 0
      - 0
      - 0
-     - R2
+     - R4
    * - ``nufenen_pcg``
      - 206
      - 0
      - 0
      - 0
-     - R2
+     - R4
 
 The detailed route stage routes the trunk nets first and alone on Metal4 and Metal5, with their access points stacked straight up to Metal4, and holds them while the other nets route. Earlier runs, routed in one pass, had up to 704 trunk stretches on Metal2 and Metal3 beside the tree buffers' pins (record "Rule check: clock trunks and the reserved tracks").
 
@@ -421,7 +421,7 @@ Note the following when the check runs on the chip's database:
 Views
 -----
 
-``make handoff`` writes the views of both levels to ``build/handoff/LEVEL/``. Those of release 1.0 come from the final databases of R1, and the record "Release 1.0" lists them with their sizes. R2 wrote them the same way from its own final databases (record "Closing run R2").
+``make handoff`` writes the views of both levels to ``build/handoff/LEVEL/``. Those of release 1.0 come from the final databases of R1, and the record "Release 1.0" lists them with their sizes. R2 and R4 wrote them the same way from their own final databases (records "Closing run R2" and "Closing run R4: scan output gates").
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +472,7 @@ The hand-off parasitics are the kit's nominal extraction. Sign-off extracts each
 
 These figures rest on an abstract or a typical-only model:
 
-- R2's sign-off slack, port skew and clock balance time the lanes by their timing views, written one corner a session with the extracted parasitics read. Flat timing of R2 differs on one output path (see Open items).
+- R4's sign-off slack, port skew and clock balance time the lanes by their timing views, written one corner a session with the extracted parasitics read. Flat timing of R4, from both levels' netlists and extracted parasitics, passes in every mode at both corners.
 - T7's power and static drop take each lane at the power of its own run (F5). Both are at the typical corner only, as is the clock slew limit.
 - T7's LVS compares each lane at its edge, and its DRC leaves out the kit's extra rules. The lane's own sign-off (F5) runs both in full on the GDS that the top places.
 - The top's antenna check sees the lanes only through their abstract, which has no antenna areas.
@@ -482,15 +482,7 @@ Open items
 
 The sign-off misses stand in the pending list with their figures. The project's own checks stand there under keys without a colon.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Key
-     - Figure
-     - Run
-   * - ``flat_timing``
-     - setup -0.062 ns on 1 endpoint, ``scan_out[0]`` in func and bist at the slow corner, from the core reset synchronizer's second stage (the last flop of scan chain 0) on the west edge, 2.8 mm from the pin; flat timing takes the output's budget from the mean register of the whole die, about 0.09 ns earlier than the top's own mean, against which the hand-off constraints time it. Flat hold passes (+0.018 ns). R1's misses at ``u_drain.lanes_open`` and on the input paths' hold are fixed.
-     - R2
+The list is empty after R4.
 
 The hand-off has these further open points:
 

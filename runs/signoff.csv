@@ -1,19 +1,19 @@
 name,figure,value
 nufenen_pcg,bench_spike_to_write_cycles,22
 nufenen_pcg,bench_synapses_per_kcycle,3967
-nufenen_pcg,cell_area_um2,178519
+nufenen_pcg,cell_area_um2,178542
 nufenen_pcg,core_area_um2,6.97415e+06
 nufenen_pcg,die_area_um2,7.01574e+06
 nufenen_pcg,excepted_endpoints,504
 nufenen_pcg,exceptions,8
-nufenen_pcg,hold_slack_ns,0.016388
+nufenen_pcg,hold_slack_ns,0.086974
 nufenen_pcg,max_delays_ns,7.5
 nufenen_pcg,period_ns,7.5
-nufenen_pcg,power_mw,136.01
-nufenen_pcg,setup_slack_ns,0.174984
+nufenen_pcg,power_mw,135.983
+nufenen_pcg,setup_slack_ns,0.05249
 nufenen_pcg,synth_cells,3836
-nufenen_pcg,timed_endpoints,9847
-nufenen_pcg,wire_length_um,1.35864e+06
+nufenen_pcg,timed_endpoints,9807
+nufenen_pcg,wire_length_um,1.36129e+06
 pcg_lane,bench_spike_to_write_cycles,22
 pcg_lane,bench_synapses_per_kcycle,3967
 pcg_lane,cell_area_um2,409682

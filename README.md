@@ -2,31 +2,31 @@
 
 Nufenen-PCG is the procedural connectivity generator of a neuromorphic chip, in IHP SG13G2 at 133 MHz. Spikes from the chip router select a population, the population selects projection descriptors, and four identical lanes regenerate the synapses of each descriptor with a counter-based add-rotate-xor generator and a geometric skip walk, and add their weights into 4,096 current accumulators held in SRAM. The neuron cores drain the accumulators between timesteps. The block is a top level `nufenen_pcg` with three table macros and a hardened lane `pcg_lane` (four bank macros) placed four times.
 
-![Routed top level, closing run R2: Metal2 blue, Metal3 green, Metal4 red, Metal5 purple, TopMetal1 straps yellow; the lanes are their abstracts](runs/pictures/nufenen_pcg_route.png)
+![Routed top level, closing run R4: Metal2 blue, Metal3 green, Metal4 red, Metal5 purple, TopMetal1 straps yellow; the lanes are their abstracts](runs/pictures/nufenen_pcg_route.png)
 
-The closing run R2 built both levels from an empty build folder at commit 7a31587 with one `make -j 2 signoff` (record "Closing run R2" in `runs/`). Both levels give SIGNOFF PASS in it: the lane with setup +0.112 ns and hold +0.052 ns, the top with setup +0.175 ns and hold +0.016 ns, DRC and LVS clean at both levels (the top's DRC without the kit's extra rules). The rule check finds 0 violations on both routed databases, and the scan shift, four-state and insertion delay checks pass.
+The closing run R4 built both levels from an empty build folder at commit dca2ca3 with one `make -j 2 signoff` (record "Closing run R4: scan output gates" in `runs/`). Both levels give SIGNOFF PASS in it: the lane with setup +0.112 ns and hold +0.052 ns, the top with setup +0.052 ns and hold +0.087 ns, DRC and LVS clean at both levels (the top's DRC without the kit's extra rules). Every project check passes in the same run: timing across the hierarchy in all six mode and corner runs (setup +0.057 ns, hold +0.018 ns), the rule check with 0 violations on both routed databases, the scan shift through all 24 chains, the four-state reset check and the clock insertion delay. `signoff/pending` is empty. The design is signed off at R4.
 
-The design is **not signed off**, because timing across the hierarchy, the project's own flat timing of the top with its four lanes, misses setup by 0.062 ns on one endpoint, `scan_out[0]` in the functional modes. Its last flop, the core reset synchronizer on the west edge, is 2.8 mm from the pin, and flat timing counts the port's budget from the mean register of the whole die, about 0.09 ns earlier than the top's own mean against which sign-off passes it. It stands in `signoff/pending`. Flat hold and every other flat setup path pass; the misses of release 1.0's run (setup -0.115 ns at the drain's ready sample, hold -0.060 ns on 29 input paths) are fixed. The RTL is frozen (see below).
+The one miss of the previous closing run R2, flat setup -0.062 ns at `scan_out[0]` in the functional modes, came from the scan chain driving its output from a functional flop 2.8 mm away in every mode. Each of the top's scan outputs now passes an AND gate with `scan_mode` beside its pin, so the outputs stay low outside shift, as the RTL ties them. The RTL is frozen (see below).
 
-Release 1.0 is the commit tagged `v1.0`, built by the release run R1 at the flow of commit 340f3f6 (record "Release 1.0"); `signoff run --release` gave SIGNOFF PASS at both levels on it. R2 is not a release.
+Release 1.0 is the commit tagged `v1.0`, built by the release run R1 at the flow of commit 340f3f6 (record "Release 1.0"); `signoff run --release` gave SIGNOFF PASS at both levels on it. R4 is not a release run: it has not been run with `signoff run --release`.
 
 ## Targets
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup and hold, lane, sign-off, every mode | met, slow and fast corners, 5% OCV | setup +0.112 ns, hold +0.052 ns | R2 | 7a31587 |
-| Setup and hold, top, sign-off, every mode | met, slow and fast corners, 5% OCV | setup +0.175 ns, hold +0.016 ns | R2 | 7a31587 |
-| Setup and hold across the hierarchy (project script) | met | setup -0.062 ns (1 endpoint, `scan_out[0]`, slow corner), hold +0.018 ns (fast corner) | R2 | 7a31587 |
-| Sustained rate | 3,800 synapses per 1,000 cycles | 3,967 | bench `workload`, R2 | 7a31587 |
-| Spike accepted to first accumulator write | 24 cycles | 22 | bench `latency`, R2 | 7a31587 |
+| Setup and hold, lane, sign-off, every mode | met, slow and fast corners, 5% OCV | setup +0.112 ns, hold +0.052 ns | R4 | dca2ca3 |
+| Setup and hold, top, sign-off, every mode | met, slow and fast corners, 5% OCV | setup +0.052 ns, hold +0.087 ns | R4 | dca2ca3 |
+| Setup and hold across the hierarchy (project script) | met | setup +0.057 ns (slow corner), hold +0.018 ns (fast corner), all six mode and corner runs | R4 | dca2ca3 |
+| Sustained rate | 3,800 synapses per 1,000 cycles | 3,967 | bench `workload`, R4 | dca2ca3 |
+| Spike accepted to first accumulator write | 24 cycles | 22 | bench `latency`, R4 | dca2ca3 |
 | Lane starting utilization | 47% | 47.2% | F4 | 154a8ad |
-| Plain channels between lanes | 60 um at most | 59.52 um | R2 | 7a31587 |
-| Clock insertion delay from the block pin | 5.1 ns at most | 0.82 to 3.58 ns over 10,912 register clock pins, lanes included (slow corner) | R2 | 7a31587 |
-| Port skew, `core_clk` | 0.5 ns at most | lane 0.157 ns, top 0.149 ns (slow corner) | R2 | 7a31587 |
-| Register clock slew | 150 ps at most | lane 98.6 ps, top 62.2 ps (typical corner) | R2 | 7a31587 |
-| Static IR drop | 2.5% per rail (1.5% lane, 1.0% top) | lane 0.160%, top 0.467% | R2 | 7a31587 |
-| Rule check (three manufacturability rules) | zero violations | 0 at both levels (417 and 206 clock trunk nets) | R2 | 7a31587 |
-| Cells | estimates 16,000 a lane, 14,000 top, 78,000 in all | lane 18,777, top 2,652 (without buffers and ties, Q = 6); 77,760 over both levels, the four lanes counted | R2 | 7a31587 |
+| Plain channels between lanes | 60 um at most | 59.52 um | R4 | dca2ca3 |
+| Clock insertion delay from the block pin | 5.1 ns at most | 0.82 to 3.58 ns over 10,912 register clock pins, lanes included (slow corner) | R4 | dca2ca3 |
+| Port skew, `core_clk` | 0.5 ns at most | lane 0.157 ns, top 0.184 ns (slow corner, shift; func 0.159 ns) | R4 | dca2ca3 |
+| Register clock slew | 150 ps at most | lane 98.6 ps, top 64.5 ps (typical corner) | R4 | dca2ca3 |
+| Static IR drop | 2.5% per rail (1.5% lane, 1.0% top) | lane 0.160%, top 0.467% | R4 | dca2ca3 |
+| Rule check (three manufacturability rules) | zero violations | 0 at both levels (417 and 206 clock trunk nets) | R4 | dca2ca3 |
+| Cells | estimates 16,000 a lane, 14,000 top, 78,000 in all | lane 18,777, top 2,652 (without buffers and ties, Q = 6); 77,760 over both levels, the four lanes counted | R4 | dca2ca3 |
 The cell counts come from `build/LEVEL/1_synth_stat.txt`. The queue depth Q = 6 was set from the first synthesis, as the depth within 4 to 16 nearest 16,000 lane cells (Q = 5 gave 15,295, Q = 8 gave 18,361). The lane has grown since, by shorter timing paths and by one accumulate datapath per pair of banks, and Q was left at 6. The top holds only the tables' logic, the register port, the fetch and the self-test controller, so it comes out far below its estimate. Nothing was added to reach either count.
 
 ## Layout
@@ -55,7 +55,7 @@ The test command is `make ci`. It runs `signoff run --only lock,design,bench,cov
 | `make build/LEVEL/6_cts.odb` and so on | clock tree, the top's south strip clock branches (`6_retime.odb`), global route, detailed route, the ECO stage on the extracted parasitics (`8_eco.odb`) and the final database of a level |
 | `make gds` | GDS of both levels |
 | `make handoff` | GDS, netlists, LEF, Liberty for each corner, parasitics and the constraints of each mode for both levels, in `build/handoff/` |
-| `make signoff` | every level to GDS and its hand-off views, `signoff run` at both levels, then `make checks` (outside CI). With `-j 2` the lane's sign-off runs beside the top's build, and `SIGNOFF_ARGS=--record` enters the figures in `runs/signoff.csv`. The release run R1 and the closing run R2 used `make -j 2 signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record`; R2 took 1 h 15 min from an empty build folder. |
+| `make signoff` | every level to GDS and its hand-off views, `signoff run` at both levels, then `make checks` (outside CI). With `-j 2` the lane's sign-off runs beside the top's build, and `SIGNOFF_ARGS=--record` enters the figures in `runs/signoff.csv`. The release run R1 and the closing runs R2 and R4 used `make -j 2 signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record`; R4 took 1 h 08 min from an empty build folder. |
 | `make checks` | four-state reset simulation, scan shift through every chain, the rule check on each routed database, timing across the hierarchy and the clock insertion delay |
 | `make pictures` | placed and routed layout pictures |
 | `make model` | the model checks of the accumulator ordering (rumur), outside CI |
@@ -71,12 +71,12 @@ The top reads the lane through its abstract and timing views, written from the r
 
 ## Open items
 
-Every sign-off miss stands in `signoff/pending` with its figure and cause, and the project's own checks that miss stand there under keys without a colon.
+Every sign-off miss stands in `signoff/pending` with its figure and cause, and the project's own checks that miss stand there under keys without a colon. After R4 the list is empty. The points below are weaknesses and limits of what was checked.
 
-- Timing across the hierarchy (R2): setup -0.062 ns on 1 endpoint, `scan_out[0]` in func and bist at the slow corner. The last flop of scan chain 0 is the core reset synchronizer's second stage, beside `core_rst_n` on the west edge, 2.8 mm from its pin on the south edge, and flat timing counts the output's budget from the mean register of the whole die, lanes included, about 0.09 ns earlier than the mean of the top's own registers against which the top's sign-off and its hand-off constraints time it. A run that fixed that pin at the west end of the south edge, under the chain's flops (R3, record "Closing run R2"), shortened the chain's last hop from 2.83 to 1.66 mm at placement but missed the top's setup by 0.774 ns after detailed route at the self-test fail flag and stopped in the ECO stage, so the change was not kept.
 - The top's ECO stage repairs the input paths' hold against an outside 0.12 ns before the top's mean register, and the reset pins' hold at their synchronizers, through a variable that only that stage sets in the constraints (`input_hold_lead`). Its setup repair sizes cells and swaps pins but does not buffer, since buffering stops on a routed database (RSZ-0074).
-- The self-test flags' paths from the band to their registers beside the south-edge pins (2.8 mm) depend on the placement repair and varied by more than 0.7 ns between runs (R3: -0.774 ns at `bist_fail` after detailed route), and the ECO stage's legalization can stop on the padding rule (DPL-0033 in R3).
-- The detailed router does not repeat exactly at a fixed thread count here: the lane's route of the first closing attempt diverged from F8's at the same placement, and left -0.067 ns against +0.017 ns, which the ECO stage then repaired (record "Closing run R2").
+- The self-test flags' paths from the band to their registers beside the south-edge pins (2.8 mm) depend on the placement repair and varied by more than 0.7 ns between runs (R3: -0.774 ns at `bist_fail` after detailed route), and the ECO stage's legalization can stop on the padding rule (DPL-0033 in R3). With the scan output pins left where the pin placer puts them, R4 did not meet either.
+- The detailed router does not repeat exactly at a fixed thread count here: the lane's route of the first closing attempt diverged from F8's at the same placement, and left -0.067 ns against +0.017 ns, which the ECO stage then repaired (record "Closing run R2"). R2 and R4 then gave the same lane, figure for figure.
 - The top's DRC leaves out the kit's extra rules (`decks.extra_rules = false` in `signoff/nufenen_pcg.toml`), as a release of over 10,000 cells does. Over the top's flat layout two of their decks ran for more than 1 h 45 min without ending. The lane's own sign-off runs them in full on the GDS that the top places four times.
+- The top's ECO stage can put an input's hold buffer at its pin, where it also delays the input's long paths: in R4 a 0.66 ns delay cell on `spike_valid` took the path to `drain_idle` from +0.230 to +0.017 ns (extracted), and the top's sign-off setup of +0.052 ns is that path.
 - Mutant survivors that no port test can see are listed with their reasons in the record "Scan shift and four-state checks". The self-test with a failing memory runs in a planted-fault bench of its own, whose probes reach inside the design, so it counts for mutants but not at a release.
 - The hand-off parasitics are the kit's nominal extraction. Sign-off's slow and fast corners scale its capacitances by 1.12 and 0.88.
