@@ -180,9 +180,9 @@ Both clock pins are driven by ``sg13g2_buf_4`` in the constraints. The clocks ar
      - counted with ``core_clk``
      - R4
    * - Arrival at every register clock pin, both levels, fast
-     - pending
-     - pending
-     - pending
+     - 0.365 to 1.635 ns over 10,912 register clock pins, latest at ``lane_drain_addr[4]``
+     - counted with ``core_clk``
+     - R4, insertion delay script with ``CORNER=fast`` after the run
    * - Worst register clock slew, typical
      - 64.5 ps at ``desc_data[25]`` (limit 150 ps)
      -
@@ -488,4 +488,4 @@ The hand-off has these further open points:
 
 - The top's DRC runs without the kit's extra rules. Over T5's GDS those rules found one Metal3 area marker on a lane pin's own wire, and two of their decks had not ended after 2 h 10 min.
 - The hand-off abstract's open reserved-track spans include many short ones (under 10 um) beside and between the memories, which the chip can hardly use. The memories' outlines are taken as their Metal4, so no track is opened between a memory's own Metal4 stripes.
-- Orientations other than R0, the clock arrival over both levels at the fast corner, and the chip grid's drop up to the block pins are pending.
+- Orientations other than R0 and the chip grid's drop up to the block pins are pending.

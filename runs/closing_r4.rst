@@ -103,6 +103,8 @@ Project checks (``make checks``):
    * - Flat timing
      - PASS in all six runs: setup +0.057 ns (func and bist, slow), +2.240 ns (fast), shift +6.223 ns (slow) and +7.007 ns (fast); hold +0.119 ns (slow) and +0.018 ns (fast) in every mode
 
+After the run, the insertion delay script at the fast corner (``MODE=func CORNER=fast``, outside ``make checks``) read 0.365 to 1.635 ns over the same 10,912 pins, latest at ``lane_drain_addr[4]``.
+
 Flat setup now binds inside the lanes (``u_arx.g_stage[1].slot_q[0]`` to ``u_arx.first_injection[60]`` in each lane, +0.057 ns), as it did behind R2's miss, and flat hold at the lanes' self-test load registers (``u_lane3/bist_row[5]`` to ``u_lane3/load_data[30]``, +0.018 ns at the fast corner).
 
 Before and after
