@@ -29,7 +29,7 @@ How the run went
    * - Lane, synthesis to GDS and views
      - 01:55 to 02:19; detailed route 791 s, extracted setup -0.066 ns after it, ECO stage 5 hold buffers and 8 cells new or resized, 28 nets routed again (104 s), extracted setup +0.054 ns, hold +0.022 ns (fast). Every figure equals R2's.
    * - Top, synthesis to GDS and views
-     - to 02:34; 20 scan outputs gated at placement; route stage setup +0.206 ns, hold +0.073 ns (fast); detailed route 325 s, extracted setup +0.230 ns, hold -0.118 ns (slow, with the input hold lead) and -0.028 ns (fast); ECO stage 120 hold buffers and 2 data registers sized up for slew, 250 nets routed again (73 s), extracted setup +0.017 ns, hold +0.141 ns (slow) and +0.072 ns (fast)
+     - to 02:34; 20 scan outputs gated at placement; route stage setup +0.206 ns, hold +0.073 ns (fast); detailed route 325 s, extracted setup +0.230 ns, hold -0.118 ns (slow) and -0.028 ns (fast); ECO stage 120 hold buffers and 2 data registers sized up for slew, 250 nets routed again (73 s), extracted setup +0.017 ns, hold +0.141 ns (slow) and +0.072 ns (fast)
    * - Lane sign-off
      - to 02:34, beside the top's build; DRC 865 s
    * - Top sign-off
