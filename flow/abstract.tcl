@@ -6,15 +6,22 @@ read_db build/$level/$::env(STAGE).odb
 set lef $out/$level.lef
 write_abstract_lef -bloat_occupied_layers $lef
 
-# TopMetal1 holds nothing of the level but its supply straps, which are pins.
-# The writer also blocks the whole layer, where the parent's straps must lie
-# on those pins, so that layer is taken out of the obstructions.
+# OBSTRUCTIONS
+# The writer stops its obstructions at the core, 0.96 um inside the outline,
+# and in a trial the top routed a net 1,426 um along that strip on Metal2,
+# which broke the antenna rule. Each layer up to Metal5 is therefore blocked
+# over the whole outline. TopMetal1 holds nothing of the level but its supply
+# straps, which are pins, and the parent's straps must lie on them, so that
+# layer is taken out of the obstructions.
+set die [[ord::get_db_block] getDieArea]
+set outline [format "     RECT  0 0 %.3f %.3f ;" [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 set file [open $lef]
 set lines [split [read $file] \n]
 close $file
 set kept {}
 set section ""
 set skip 0
+set blocked {}
 foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} {
         set section obs
@@ -23,9 +30,21 @@ foreach line $lines {
         set skip 0
     } elseif {$section eq "obs" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
         set skip [expr {$layer eq "TopMetal1"}]
+        if {!$skip} {
+            lappend kept $line $outline
+            lappend blocked $layer
+        }
+        continue
+    } elseif {$section eq "obs" && [regexp {^\s*RECT\s} $line]} {
+        continue
     }
     if {!$skip} {
         lappend kept $line
+    }
+}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    if {$layer ni $blocked} {
+        error "abstract: $level has no obstruction on $layer"
     }
 }
 set file [open $lef w]
