@@ -122,7 +122,13 @@ foreach {net guides} $trunk_guides {
 }
 
 # REPORTS
-check_antennas -report_file build/$level/8_antenna.rpt
+# A net that still breaks the rule stops the run here, since sign-off would
+# fail on it.
+set violations [check_antennas -report_file build/$level/8_antenna.rpt]
+if {$violations > 0} {
+    write_db build/$level/8_droute_antenna_failed.odb
+    error "route: $violations nets break the antenna rule after $rounds rounds of repair (build/$level/8_antenna.rpt)"
+}
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 3 \
     > build/$level/8_droute_setup.rpt

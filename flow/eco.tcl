@@ -122,7 +122,7 @@ if {$slew_misses > 0} {
     }
 }
 if {$hold_misses} {
-    repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
+    repair_hold_at_pins eco $hold_margin $setup_margin
 }
 # Setup is repaired by sizing and pin swaps only: on the routed database the
 # incremental global route holds no complete route for a net that buffering
@@ -207,6 +207,10 @@ while {$rounds < 3 && [check_antennas] > 0} {
     detailed_route -output_drc build/$level/8_eco_drc.rpt -droute_end_iter $iterations -verbose 1
     incr rounds
 }
-check_antennas -report_file build/$level/8_eco_antenna.rpt
+set violations [check_antennas -report_file build/$level/8_eco_antenna.rpt]
+if {$violations > 0} {
+    write_db build/$level/8_eco_antenna_failed.odb
+    error "eco: $violations nets break the antenna rule after $rounds rounds of repair (build/$level/8_eco_antenna.rpt)"
+}
 
 write_db build/$level/8_eco.odb

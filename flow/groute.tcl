@@ -111,7 +111,7 @@ if {$level eq "pcg_lane"} {
 # keeps the 0.04 ns with which it was signed off, and the ECO stage repairs
 # its few endpoints beyond it (4 in run F6).
 set hold_margin [dict get {pcg_lane 0.04 nufenen_pcg 0.08} $level]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_at_pins route $hold_margin $setup_margin
 detailed_placement -max_displacement {500 800}
 snap_tree_cells
 global_route -end_incremental -congestion_report_file build/$level/7_congestion_repair.rpt {*}$congestion_args

@@ -421,3 +421,89 @@ proc snap_tree_cells {} {
     return $moved
 }
 
+
+# HOLD REPAIR
+# Each pin that misses hold gets its own delay cell, set beside the pin and
+# driving it alone. repair_timing puts one buffer at the driver for all the
+# loads that miss, and in run R4 a 0.66 ns cell at the spike_valid pin took
+# spike_valid to drain_idle from +0.230 to +0.017 ns. The cell is the
+# smallest whose fast delay covers the miss, and the largest that leaves the
+# pin its setup margin at 2.3 times that delay (the slow to fast ratio of
+# the kit's delay cells at 20 fF). Pins that no cell fits, and output ports,
+# are left to repair_timing, and the stage log counts them.
+set hold_delay_cells {
+    sg13g2_buf_1 0.09
+    sg13g2_dlygate4sd1_1 0.13
+    sg13g2_dlygate4sd2_1 0.17
+    sg13g2_dlygate4sd3_1 0.30
+}
+
+proc hold_misses {margin} {
+    set misses {}
+    foreach scene {fast slow} {
+        foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
+            -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            set name [get_full_name $pin]
+            set slack [get_property $path slack]
+            if {![dict exists $misses $name] || $slack < [lindex [dict get $misses $name] 1]} {
+                dict set misses $name [list $pin $slack]
+            }
+        }
+    }
+    return $misses
+}
+
+proc repair_hold_at_pins {stage margin setup_margin {rounds 6}} {
+    global hold_delay_cells
+    set block [ord::get_db_block]
+    set inserted 0
+    set left {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        set misses [hold_misses $margin]
+        if {[dict size $misses] == 0} {
+            break
+        }
+        set left {}
+        set placed 0
+        dict for {name item} $misses {
+            lassign $item pin slack
+            if {[get_property $pin is_port]} {
+                lappend left $name
+                continue
+            }
+            set need [expr {$margin - $slack}]
+            set setup [get_property $pin slack_max]
+            set chosen ""
+            foreach {cell delay} $hold_delay_cells {
+                if {$setup - 2.3 * $delay < $setup_margin} {
+                    break
+                }
+                set chosen $cell
+                if {$delay >= $need} {
+                    break
+                }
+            }
+            if {$chosen eq ""} {
+                lappend left $name
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            lassign [$iterm getAvgXY] found x y
+            insert_buffer -buffer_cell $chosen -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
+                -buffer_name hold_pin
+            incr inserted
+            incr placed
+        }
+        puts "$stage: hold round $round, [dict size $misses] pins below $margin ns, $placed delay cells placed"
+        if {$placed == 0} {
+            break
+        }
+    }
+    puts "$stage: $inserted delay cells at the pins that missed hold, [llength $left] pins left to repair_timing"
+    if {[llength $left] > 0} {
+        puts "$stage: left to repair_timing: [lrange $left 0 19]"
+        repair_timing -hold -hold_margin $margin -skip_last_gasp
+    }
+    return $inserted
+}

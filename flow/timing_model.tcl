@@ -33,3 +33,34 @@ if {$::env(STAGE) eq "9_final"} {
     estimate_parasitics -placement
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+
+# INPUT TRANSITIONS
+# The lane is closed with the input transitions of its constraints, so its
+# view gives them as each input's limit, and the top's repair and sign-off
+# hold the lane's pins to them.
+if {$level eq "pcg_lane"} {
+    set view $out/${level}_$corner.lib
+    set file [open $view]
+    set lines [split [read $file] \n]
+    close $file
+    set kept {}
+    set pin ""
+    set limited 0
+    foreach line $lines {
+        lappend kept $line
+        if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+            set pin $name
+        } elseif {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+            lappend kept "${indent}max_transition : [expr {$pin eq "core_clk" ? 0.40 : 0.30}];"
+            incr limited
+            set pin ""
+        }
+    }
+    if {$limited == 0} {
+        error "timing_model: no input pin found in $view"
+    }
+    set file [open $view w]
+    puts -nonewline $file [join $kept \n]
+    close $file
+    puts "timing_model: $limited inputs of $view limited to the lane's input transitions"
+}
