@@ -470,6 +470,34 @@ Views
 
 The hand-off parasitics are the kit's nominal extraction. Sign-off extracts each level afresh with the same rules, and its slow and fast corners scale the capacitance by 1.12 and 0.88, which are the ratios of the wire capacitance it reports for both levels. To match sign-off, a flat analysis scales the hand-off parasitics in the same way and reads the lane's file once for each lane instance (``read_spef -path``). The views were written without the driving cells because the timing model counts a port's driver into every arc, so the chip's own drivers apply. Neither abstract carries antenna areas. The top therefore puts a diode beside every lane input and every gate that a lane output drives, and the same hazard holds for the chip's nets at the block's pins.
 
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads every hand-off view back in a fresh session, as the chip will, and holds it to the level it was written from. It runs outside CI and rebuilds nothing. Each check prints one PASS or FAIL line an item and fails on a missing file, a line it cannot read or an empty result. Record "Hand-off views read back" gives the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Compares
+     - Bound
+   * - Timing views
+     - every arc of each corner's view against the timer on the hand-off netlist and parasitics under the ``func`` constraints, driving cells dropped as the views were written: setup and hold at each input against the capture clock's own delay, clock to output at the load the constraints give the port, and the earliest and latest clock arrival at the level's registers for the clock pins
+     - 20 ps an arc
+   * - Abstract
+     - each abstract, read with the kit's technology LEF, against the level's final database: pins, obstructions over every shape of the level, the open reserved tracks, TopMetal2 and the keep-out, and antenna areas on every signal pin
+     - exact, in database units
+   * - Constraints
+     - each mode's hand-off constraints read with the hand-off netlist, the kit's Liberty and the hand-off parasitics scaled as sign-off scales them, against sign-off's worst setup and hold for the mode and corner
+     - 5 ps, and no warning
+   * - Pin table
+     - the table under Pins and budgets, written from the abstract
+     - not a check
+
+A view's arc is a table lookup at the constraints' operating point, so a correct view differs from the timer only where the port's load falls between two index points of the table (1 and 23.4 fF either side of the 10 and 20 fF loads) and by the five digits it is written with. We allow 20 ps, under half of the top's sign-off setup slack of 0.052 ns, so an error within it cannot turn a passing chip path into a failing one on its own.
+
+Sign-off scales the capacitance only through the unit line of its parasitics file, so the hand-off file is scaled the same way (``*C_UNIT 1.12 PF`` at the slow corner, 0.88 at the fast corner) and is otherwise the file sign-off reads. The worst slacks must then agree to within the reports' rounding. We allow 5 ps for the remaining differences between the two sessions. The top is timed with the lanes' timing views, as its sign-off is, so that the comparison is like for like. Flat timing covers the lanes' netlists.
+
 These figures rest on an abstract or a typical-only model:
 
 - R4's sign-off slack, port skew and clock balance time the lanes by their timing views, written one corner a session with the extracted parasitics read. Flat timing of R4, from both levels' netlists and extracted parasitics, passes in every mode at both corners.
