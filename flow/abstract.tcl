@@ -47,6 +47,34 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
         error "abstract: $level has no obstruction on $layer"
     }
 }
+
+# ANTENNA AREAS
+# Each signal pin gets its gate or diffusion area after its USE line.
+source flow/antenna.tcl
+set antenna_lefs [list $stdcell_lef]
+foreach name $sram_names {
+    lappend antenna_lefs $kit/sg13g2_sram/lef/${name}.lef
+}
+set antenna_areas [read_antenna_areas $antenna_lefs]
+set block [ord::get_db_block]
+set written {}
+set pin ""
+foreach line $kept {
+    lappend written $line
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        continue
+    }
+    if {$pin ne "" && [regexp {^\s*USE\s+(\w+)} $line -> use]} {
+        set bterm [$block findBTerm $pin]
+        if {$bterm eq "NULL"} {
+            error "abstract: pin $pin is not in the database"
+        }
+        if {$use ni {POWER GROUND}} {
+            lappend written {*}[pin_antenna_lines $bterm $antenna_areas "    "]
+        }
+        set pin ""
+    }
+}
 set file [open $lef w]
-puts -nonewline $file [join $kept \n]
+puts -nonewline $file [join $written \n]
 close $file

@@ -520,6 +520,20 @@ foreach item $stray {
     lappend obstructions($layer) $box
 }
 
+# ANTENNA AREAS
+# A lane pin on a net of the top counts with the figure of the lane abstract
+# that the top was built against.
+source flow/antenna.tcl
+set antenna_lefs [list $stdcell_lef]
+foreach name $sram_names {
+    lappend antenna_lefs $kit/sg13g2_sram/lef/${name}.lef
+}
+set child_dir [expr {[info exists ::env(CHILD_ABSTRACT_DIR)] ? $::env(CHILD_ABSTRACT_DIR) : "build"}]
+foreach child $children {
+    lappend antenna_lefs $child_dir/$child/$child.lef
+}
+set antenna_areas [read_antenna_areas $antenna_lefs]
+
 # LEF
 set units [$block getDbUnitsPerMicron]
 set digits [expr {int(ceil(log10($units)))}]
@@ -565,6 +579,7 @@ foreach item [lsort -dictionary -index 0 $bterms] {
         if {[llength [$bterm getBPins]] == 0} {
             error "handoff_abstract: pin $name has no shape"
         }
+        lappend lines {*}[pin_antenna_lines $bterm $antenna_areas "    "]
         foreach bpin [$bterm getBPins] {
             lappend lines "    PORT"
             foreach box [$bpin getBoxes] {
