@@ -41,81 +41,7 @@ The keep-out is the chip's, for the process monitor and its ESD clamp. The top's
 Pins and budgets
 ----------------
 
-Positions are pin centres in the hand-off abstract of T7.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Ports
-     - Edge, layer, position (um)
-     - Clock
-     - Input max / min (ns)
-     - Output max / min (ns)
-     - Load (fF)
-   * - Spike
-     - ``spike_valid``, ``spike_data[31:0]`` in, ``spike_ready`` out
-     - west, Metal5, y 1,512.42 to 1,522.92, with ``spike_data[23:16]`` on Metal3 at y 1,954.68 to 1,957.62
-     - ``core_clk``
-     - 3.0 / 0.0
-     - 3.0 / 0.0
-     - 10
-   * - Register port
-     - ``reg_req``, ``reg_write``, ``reg_addr[11:0]``, ``reg_wdata[31:0]`` in, ``reg_ack``, ``reg_error``, ``reg_rdata[31:0]`` out
-     - west, Metal3 and Metal5, y 1,508.22 to 1,536.78
-     - ``mgmt_clk``
-     - 9.0 / 0.0
-     - 9.0 / 0.0
-     - 20
-   * - Drain
-     - ``drain_valid``, ``drain_addr[9:0]`` in, ``drain_ready``, ``drain_rvalid``, ``drain_rdata[127:0]`` out
-     - east, Metal3, y 17.64 to 76.44
-     - ``core_clk``
-     - 3.75 / 0.0
-     - 3.75 / 0.0
-     - 20
-   * - Drain idle flag
-     - ``drain_idle`` out
-     - east, Metal3, y 1,508.22
-     - ``core_clk``
-     -
-     - 3.75 / 0.0
-     - 20
-   * - Self-test
-     - ``bist_start`` in, ``bist_done``, ``bist_fail`` out
-     - south, Metal2, x 1,673.28 to 1,676.16
-     - ``core_clk``
-     - 3.75 / 0.0
-     - 3.75 / 0.0
-     - 10
-   * - Scan control
-     - ``scan_mode``, ``scan_en`` in
-     - south, Metal2, x 1,674.24 and 597.60
-     - ``core_clk``
-     - 3.75 / 0.0
-     -
-     -
-   * - Scan data
-     - ``scan_in[19:0]`` in, ``scan_out[19:0]`` out
-     - south, Metal2, x 1.92 to 3,157.44
-     - ``core_clk``, chain 3 on ``mgmt_clk``
-     - 3.75 / 0.0
-     - 3.75 / 0.0
-     - 10
-   * - Clocks
-     - ``core_clk``, ``mgmt_clk``
-     - north, Metal4, x 1,210.08 (between the two descriptor tables), and west, Metal5, y 1,732.96
-     -
-     -
-     -
-     -
-   * - Resets
-     - ``core_rst_n``, ``mgmt_rst_n``
-     - west, Metal3, y 1,537.62 and 1,537.20
-     - see below
-     -
-     -
-     -
+.. include:: pins_nufenen_pcg.rst
 
 The budgets are those of the top's constraints, which the hand-off writes out for each mode. Each counts from the mean clock arrival at the block's own registers, not from the clock pin, and the hand-off constraints give it against one reference register (``desc_wdata[0]`` for ``core_clk``, ``hold_addr[0]`` for ``mgmt_clk``). An input may reach its pin up to the input budget after that arrival, and the outside may take up to the output budget before the next edge. Every input is driven by ``sg13g2_buf_4`` (pin X) and every port has a buffer of its own (T7).
 
