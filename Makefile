@@ -77,7 +77,7 @@ $(STAMPS)/eco_%: flow/lib.tcl flow/eco.tcl flow/extract.tcl FORCE
 $(STAMPS)/final_%: flow/lib.tcl flow/final.tcl scripts/stream_gds.py FORCE
 	$(stamp)
 
-$(STAMPS)/views: flow/lib.tcl flow/abstract.tcl flow/timing_model.tcl constraints/pcg_lane_func.sdc constraints/pcg_lane.sdc FORCE
+$(STAMPS)/views: flow/lib.tcl flow/abstract.tcl flow/antenna.tcl flow/timing_model.tcl constraints/pcg_lane_func.sdc constraints/pcg_lane.sdc FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -173,7 +173,8 @@ build/nufenen_pcg/2_floorplan.odb build/nufenen_pcg/5_place.odb: build/pcg_lane/
 .PHONY: handoff
 handoff: build/handoff/pcg_lane/done build/handoff/nufenen_pcg/done
 
-build/handoff/%/done: build/%/9_final.gds flow/lib.tcl flow/rules/manufacturing.tcl flow/handoff_abstract.tcl flow/timing_model.tcl \
+build/handoff/%/done: build/%/9_final.gds flow/lib.tcl flow/rules/manufacturing.tcl flow/handoff_abstract.tcl flow/antenna.tcl \
+    flow/timing_model.tcl \
     flow/handoff.tcl $(CONSTRAINTS)
 	mkdir -p $(@D)
 	cp build/$*/9_final.gds $(@D)/$*.gds
@@ -188,6 +189,23 @@ build/handoff/%/done: build/%/9_final.gds flow/lib.tcl flow/rules/manufacturing.
 	    LEVEL=$* MODE=$$mode $(OPENROAD) -log $(@D)/handoff_$$mode.log flow/handoff.tcl || exit 1; \
 	done
 	touch $@
+
+# VIEWS READ BACK (outside CI)
+# Each view against the level it was written from, in fresh sessions. The
+# views are made only when missing, since a newer flow script would else
+# write them again before they are read.
+HANDOFF_DONE := build/handoff/pcg_lane/done build/handoff/nufenen_pcg/done
+.PHONY: handoff-check
+handoff-check: $(filter-out $(wildcard $(HANDOFF_DONE)),$(HANDOFF_DONE))
+	@failed=0; for level in pcg_lane nufenen_pcg; do \
+	    for corner in slow typ fast; do \
+	        LEVEL=$$level CORNER=$$corner sta -no_splash -exit scripts/handoff_liberty.tcl || failed=1; \
+	    done; \
+	    LEVEL=$$level $(OPENROAD) scripts/handoff_abstract_check.tcl || failed=1; \
+	    for mode in func bist shift; do for corner in slow typ fast; do \
+	        LEVEL=$$level MODE=$$mode CORNER=$$corner sta -no_splash -exit scripts/handoff_constraints.tcl || failed=1; \
+	    done; done; \
+	done; test $$failed -eq 0
 
 clean:
 	rm -rf build/pcg_lane build/nufenen_pcg

@@ -24,6 +24,7 @@ proc result {ok item text} {
 }
 
 # ABSTRACT
+suppress_message ODB 227
 read_lef [need $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
 read_lef [need $lef]
 set master [[ord::get_db] findMaster $level]
