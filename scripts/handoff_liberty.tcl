@@ -39,16 +39,16 @@ foreach line $lines {
         set arc [dict create pin $pin related "" type "" tables {}]
         set arc_depth $depth
     } elseif {$arc_depth < 0} {
-    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"\s*;\s*$} $line -> related]} {
         dict set arc related $related
-    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;\s*$} $line -> type]} {
         dict set arc type $type
-    } elseif {[regexp {^\s*timing_sense\s*:} $line]} {
-    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {[regexp {^\s*timing_sense\s*:\s*\w+\s*;\s*$} $line]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\((scalar|\w+)\)\s*\{\s*$} $line -> table]} {
         dict set arc tables $table index {}
-    } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> values]} {
+    } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]+)"\)\s*;\s*$} $line -> values]} {
         dict set arc tables $table index [split [string map {" " ""} $values] ,]
-    } elseif {$table ne "" && [regexp {^\s*values\("([^"]+)"\)} $line -> values]} {
+    } elseif {$table ne "" && [regexp {^\s*values\("([^"]+)"\)\s*;\s*$} $line -> values]} {
         dict set arc tables $table values [split [string map {" " ""} $values] ,]
         set table ""
     } elseif {![regexp {^\s*\}\s*$} $line]} {
