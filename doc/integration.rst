@@ -363,7 +363,7 @@ Views
      - the final netlist, and the same with supply connections
    * - Abstract
      - ``LEVEL.lef``
-     - ``flow/handoff_abstract.tcl`` on the final database: signal pins as in the database, Metal1 to Metal3 and Metal5 obstructed over the outline less the keep-out, Metal4 obstructed between the reserved tracks and over any span of a track that the block's Metal4 (the memories' outlines included) comes within the track's spacing of, TopMetal1 obstructed only over the block's signal wires, the supply straps as TopMetal1 pins, TopMetal2 free. The top's abstract takes the lanes' shapes from the lane's final database. The flow's own lane abstract, which the top is built against, stays obstructed on every layer
+     - ``flow/handoff_abstract.tcl`` on the final database: signal pins as in the database, Metal1 to Metal3 and Metal5 obstructed over the outline less the keep-out, Metal4 obstructed between the reserved tracks and over any span of a track that the block's Metal4 (the memories' outlines included) comes within the track's spacing of, TopMetal1 obstructed only over the block's signal wires, the supply straps as TopMetal1 pins, TopMetal2 free. The top's abstract takes the lanes' shapes from the lane's final database. Every signal pin carries its antenna area from the next run on (see below). The flow's own lane abstract, which the top is built against, stays obstructed on every layer
    * - Timing views
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - ``write_timing_model`` on the final database in mode ``func``, one corner a session, with the level's driving cells left out and the extracted parasitics written and read back before the view is written
@@ -394,7 +394,7 @@ Views
      - ``fast_1p32V_m55C``, the kit's only fast memory view
      - 192.5 pF, 204.7 pF
 
-The hand-off parasitics are the kit's nominal extraction. Sign-off extracts each level afresh with the same rules, and its slow and fast corners scale the capacitance by 1.12 and 0.88, which are the ratios of the wire capacitance it reports for both levels. To match sign-off, a flat analysis scales the hand-off parasitics in the same way and reads the lane's file once for each lane instance (``read_spef -path``). The views were written without the driving cells because the timing model counts a port's driver into every arc, so the chip's own drivers apply. Neither abstract carries antenna areas. The top therefore puts a diode beside every lane input and every gate that a lane output drives, and the same hazard holds for the chip's nets at the block's pins.
+The hand-off parasitics are the kit's nominal extraction. Sign-off extracts each level afresh with the same rules, and its slow and fast corners scale the capacitance by 1.12 and 0.88, which are the ratios of the wire capacitance it reports for both levels. To match sign-off, a flat analysis scales the hand-off parasitics in the same way and reads the lane's file once for each lane instance (``read_spef -path``). The views were written without the driving cells because the timing model counts a port's driver into every arc, so the chip's own drivers apply. R4's abstracts carry no antenna areas. The top therefore puts a diode beside every lane input and every gate that a lane output drives, and the same hazard holds for the chip's nets at the block's pins. Both abstract writers now give every signal pin its antenna area: an input the gate area of every cell pin that its net reaches inside the level, an output the diffusion area of the pins that drive it, each from the masters' own LEF figures. At the top a lane pin on the net counts with the figure in the flow's lane abstract. An input that reaches no gate (``spike_data[23:16]``) is given a gate area of 0. Views written after R4 carry these areas, and the top is then built against a lane abstract that has them.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -429,7 +429,7 @@ These figures rest on an abstract or a typical-only model:
 - R4's sign-off slack, port skew and clock balance time the lanes by their timing views, written one corner a session with the extracted parasitics read. Flat timing of R4, from both levels' netlists and extracted parasitics, passes in every mode at both corners.
 - T7's power and static drop take each lane at the power of its own run (F5). Both are at the typical corner only, as is the clock slew limit.
 - T7's LVS compares each lane at its edge, and its DRC leaves out the kit's extra rules. The lane's own sign-off (F5) runs both in full on the GDS that the top places.
-- The top's antenna check sees the lanes only through their abstract, which has no antenna areas.
+- R4's top antenna check sees the lanes only through their abstract, which had no antenna areas.
 
 Open items
 ----------
@@ -443,3 +443,6 @@ The hand-off has these further open points:
 - The top's DRC runs without the kit's extra rules. Over T5's GDS those rules found one Metal3 area marker on a lane pin's own wire, and two of their decks had not ended after 2 h 10 min.
 - The hand-off abstract's open reserved-track spans include many short ones (under 10 um) beside and between the memories, which the chip can hardly use. The memories' outlines are taken as their Metal4, so no track is opened between a memory's own Metal4 stripes.
 - Orientations other than R0 and the chip grid's drop up to the block pins are pending.
+- The timing views carry no on-chip variation, because the timing model leaves out the constraints' derates. Against the hand-off netlist under the ``func`` constraints they are up to 0.33 ns optimistic at the slow corner. The chip must add its own margin for the block's setup and hold checks until the views are written with the derates.
+- The top's earliest insertion delay in its timing views stops at the lane clock pins, 0.95 ns before the earliest lane register (slow). The latest is right.
+- Sign-off reads the flow platform's cell Liberty (revision 0.1.3), while the timing views and the chip read the kit's (revision 0.1.4). With the kit's, the hand-off views give worst slacks up to 77 ps below sign-off's.

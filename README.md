@@ -56,6 +56,7 @@ The test command is `make ci`. It runs `signoff run --only lock,design,bench,cov
 | `make gds` | GDS of both levels |
 | `make handoff` | GDS, netlists, LEF, Liberty for each corner, parasitics and the constraints of each mode for both levels, in `build/handoff/` |
 | `make signoff` | every level to GDS and its hand-off views, `signoff run` at both levels, then `make checks` (outside CI). With `-j 2` the lane's sign-off runs beside the top's build, and `SIGNOFF_ARGS=--record` enters the figures in `runs/signoff.csv`. The release run R1 and the closing runs R2 and R4 used `make -j 2 signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record`; R4 took 1 h 08 min from an empty build folder. |
+| `make handoff-check` | the hand-off views read back in fresh sessions against the levels they were written from: every timing view arc against the timer, each abstract against its final database, each mode's constraints against sign-off's worst slacks (outside CI, rebuilds nothing; record "Hand-off views read back") |
 | `make checks` | four-state reset simulation, scan shift through every chain, the rule check on each routed database, timing across the hierarchy and the clock insertion delay |
 | `make pictures` | placed and routed layout pictures |
 | `make model` | the model checks of the accumulator ordering (rumur), outside CI |
@@ -80,3 +81,4 @@ Every sign-off miss stands in `signoff/pending` with its figure and cause, and t
 - The top's ECO stage can put an input's hold buffer at its pin, where it also delays the input's long paths: in R4 a 0.66 ns delay cell on `spike_valid` took the path to `drain_idle` from +0.230 to +0.017 ns (extracted), and the top's sign-off setup of +0.052 ns is that path.
 - Mutant survivors that no port test can see are listed with their reasons in the record "Scan shift and four-state checks". The self-test with a failing memory runs in a planted-fault bench of its own, whose probes reach inside the design, so it counts for mutants but not at a release.
 - The hand-off parasitics are the kit's nominal extraction. Sign-off's slow and fast corners scale its capacitances by 1.12 and 0.88.
+- `make handoff-check` fails on R4's views: the timing views leave out the constraints' derates (up to 0.33 ns optimistic at the slow corner), the top's earliest insertion delay stops at the lane pins, the abstracts have no antenna areas, and with the kit's cell Liberty the views miss sign-off's worst slacks by up to 77 ps, because sign-off reads the flow platform's older revision. The record "Hand-off views read back" has the figures.
