@@ -41,81 +41,7 @@ The keep-out is the chip's, for the process monitor and its ESD clamp. The top's
 Pins and budgets
 ----------------
 
-Positions are pin centres in the hand-off abstract of T7.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Ports
-     - Edge, layer, position (um)
-     - Clock
-     - Input max / min (ns)
-     - Output max / min (ns)
-     - Load (fF)
-   * - Spike
-     - ``spike_valid``, ``spike_data[31:0]`` in, ``spike_ready`` out
-     - west, Metal5, y 1,512.42 to 1,522.92, with ``spike_data[23:16]`` on Metal3 at y 1,954.68 to 1,957.62
-     - ``core_clk``
-     - 3.0 / 0.0
-     - 3.0 / 0.0
-     - 10
-   * - Register port
-     - ``reg_req``, ``reg_write``, ``reg_addr[11:0]``, ``reg_wdata[31:0]`` in, ``reg_ack``, ``reg_error``, ``reg_rdata[31:0]`` out
-     - west, Metal3 and Metal5, y 1,508.22 to 1,536.78
-     - ``mgmt_clk``
-     - 9.0 / 0.0
-     - 9.0 / 0.0
-     - 20
-   * - Drain
-     - ``drain_valid``, ``drain_addr[9:0]`` in, ``drain_ready``, ``drain_rvalid``, ``drain_rdata[127:0]`` out
-     - east, Metal3, y 17.64 to 76.44
-     - ``core_clk``
-     - 3.75 / 0.0
-     - 3.75 / 0.0
-     - 20
-   * - Drain idle flag
-     - ``drain_idle`` out
-     - east, Metal3, y 1,508.22
-     - ``core_clk``
-     -
-     - 3.75 / 0.0
-     - 20
-   * - Self-test
-     - ``bist_start`` in, ``bist_done``, ``bist_fail`` out
-     - south, Metal2, x 1,673.28 to 1,676.16
-     - ``core_clk``
-     - 3.75 / 0.0
-     - 3.75 / 0.0
-     - 10
-   * - Scan control
-     - ``scan_mode``, ``scan_en`` in
-     - south, Metal2, x 1,674.24 and 597.60
-     - ``core_clk``
-     - 3.75 / 0.0
-     -
-     -
-   * - Scan data
-     - ``scan_in[19:0]`` in, ``scan_out[19:0]`` out
-     - south, Metal2, x 1.92 to 3,157.44
-     - ``core_clk``, chain 3 on ``mgmt_clk``
-     - 3.75 / 0.0
-     - 3.75 / 0.0
-     - 10
-   * - Clocks
-     - ``core_clk``, ``mgmt_clk``
-     - north, Metal4, x 1,210.08 (between the two descriptor tables), and west, Metal5, y 1,732.96
-     -
-     -
-     -
-     -
-   * - Resets
-     - ``core_rst_n``, ``mgmt_rst_n``
-     - west, Metal3, y 1,537.62 and 1,537.20
-     - see below
-     -
-     -
-     -
+.. include:: pins_nufenen_pcg.rst
 
 The budgets are those of the top's constraints, which the hand-off writes out for each mode. Each counts from the mean clock arrival at the block's own registers, not from the clock pin, and the hand-off constraints give it against one reference register (``desc_wdata[0]`` for ``core_clk``, ``hold_addr[0]`` for ``mgmt_clk``). An input may reach its pin up to the input budget after that arrival, and the outside may take up to the output budget before the next edge. Every input is driven by ``sg13g2_buf_4`` (pin X) and every port has a buffer of its own (T7).
 
@@ -437,7 +363,7 @@ Views
      - the final netlist, and the same with supply connections
    * - Abstract
      - ``LEVEL.lef``
-     - ``flow/handoff_abstract.tcl`` on the final database: signal pins as in the database, Metal1 to Metal3 and Metal5 obstructed over the outline less the keep-out, Metal4 obstructed between the reserved tracks and over any span of a track that the block's Metal4 (the memories' outlines included) comes within the track's spacing of, TopMetal1 obstructed only over the block's signal wires, the supply straps as TopMetal1 pins, TopMetal2 free. The top's abstract takes the lanes' shapes from the lane's final database. The flow's own lane abstract, which the top is built against, stays obstructed on every layer
+     - ``flow/handoff_abstract.tcl`` on the final database: signal pins as in the database, Metal1 to Metal3 and Metal5 obstructed over the outline less the keep-out, Metal4 obstructed between the reserved tracks and over any span of a track that the block's Metal4 (the memories' outlines included) comes within the track's spacing of, TopMetal1 obstructed only over the block's signal wires, the supply straps as TopMetal1 pins, TopMetal2 free. The top's abstract takes the lanes' shapes from the lane's final database. Every signal pin carries its antenna area from the next run on (see below). The flow's own lane abstract, which the top is built against, stays obstructed on every layer
    * - Timing views
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - ``write_timing_model`` on the final database in mode ``func``, one corner a session, with the level's driving cells left out and the extracted parasitics written and read back before the view is written
@@ -468,14 +394,42 @@ Views
      - ``fast_1p32V_m55C``, the kit's only fast memory view
      - 192.5 pF, 204.7 pF
 
-The hand-off parasitics are the kit's nominal extraction. Sign-off extracts each level afresh with the same rules, and its slow and fast corners scale the capacitance by 1.12 and 0.88, which are the ratios of the wire capacitance it reports for both levels. To match sign-off, a flat analysis scales the hand-off parasitics in the same way and reads the lane's file once for each lane instance (``read_spef -path``). The views were written without the driving cells because the timing model counts a port's driver into every arc, so the chip's own drivers apply. Neither abstract carries antenna areas. The top therefore puts a diode beside every lane input and every gate that a lane output drives, and the same hazard holds for the chip's nets at the block's pins.
+The hand-off parasitics are the kit's nominal extraction. Sign-off extracts each level afresh with the same rules, and its slow and fast corners scale the capacitance by 1.12 and 0.88, which are the ratios of the wire capacitance it reports for both levels. To match sign-off, a flat analysis scales the hand-off parasitics in the same way and reads the lane's file once for each lane instance (``read_spef -path``). The views were written without the driving cells because the timing model counts a port's driver into every arc, so the chip's own drivers apply. R4's abstracts carry no antenna areas. The top therefore puts a diode beside every lane input and every gate that a lane output drives, and the same hazard holds for the chip's nets at the block's pins. Both abstract writers now give every signal pin its antenna area: an input the gate area of every cell pin that its net reaches inside the level, an output the diffusion area of the pins that drive it, each from the masters' own LEF figures. At the top a lane pin on the net counts with the figure in the flow's lane abstract. An input that reaches no gate (``spike_data[23:16]``) is given a gate area of 0. Views written after R4 carry these areas, and the top is then built against a lane abstract that has them.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads every hand-off view back in a fresh session, as the chip will, and holds it to the level it was written from. It runs outside CI and rebuilds nothing. Each check prints one PASS or FAIL line an item and fails on a missing file, a line it cannot read or an empty result. Record "Hand-off views read back" gives the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Compares
+     - Bound
+   * - Timing views
+     - every arc of each corner's view against the timer on the hand-off netlist and parasitics under the ``func`` constraints, driving cells dropped as the views were written: setup and hold at each input against the capture clock's own delay, clock to output at the load the constraints give the port, and the earliest and latest clock arrival at the level's registers for the clock pins
+     - 20 ps an arc
+   * - Abstract
+     - each abstract, read with the kit's technology LEF, against the level's final database: pins, obstructions over every shape of the level, the open reserved tracks, TopMetal2 and the keep-out, and antenna areas on every signal pin
+     - exact, in database units
+   * - Constraints
+     - each mode's hand-off constraints read with the hand-off netlist, the kit's Liberty and the hand-off parasitics scaled as sign-off scales them, against sign-off's worst setup and hold for the mode and corner
+     - 5 ps, and no warning
+   * - Pin table
+     - the table under Pins and budgets, written from the abstract
+     - not a check
+
+A view's arc is a table lookup at the constraints' operating point, so a correct view differs from the timer only where the port's load falls between two index points of the table (1 and 23.4 fF either side of the 10 and 20 fF loads) and by the five digits it is written with. We allow 20 ps, under half of the top's sign-off setup slack of 0.052 ns, so an error within it cannot turn a passing chip path into a failing one on its own.
+
+Sign-off scales the capacitance only through the unit line of its parasitics file, so the hand-off file is scaled the same way (``*C_UNIT 1.12 PF`` at the slow corner, 0.88 at the fast corner) and is otherwise the file sign-off reads. The worst slacks must then agree to within the reports' rounding. We allow 5 ps for the remaining differences between the two sessions. The top is timed with the lanes' timing views, as its sign-off is, so that the comparison is like for like. Flat timing covers the lanes' netlists.
 
 These figures rest on an abstract or a typical-only model:
 
 - R4's sign-off slack, port skew and clock balance time the lanes by their timing views, written one corner a session with the extracted parasitics read. Flat timing of R4, from both levels' netlists and extracted parasitics, passes in every mode at both corners.
 - T7's power and static drop take each lane at the power of its own run (F5). Both are at the typical corner only, as is the clock slew limit.
 - T7's LVS compares each lane at its edge, and its DRC leaves out the kit's extra rules. The lane's own sign-off (F5) runs both in full on the GDS that the top places.
-- The top's antenna check sees the lanes only through their abstract, which has no antenna areas.
+- R4's top antenna check sees the lanes only through their abstract, which had no antenna areas.
 
 Open items
 ----------
@@ -489,3 +443,6 @@ The hand-off has these further open points:
 - The top's DRC runs without the kit's extra rules. Over T5's GDS those rules found one Metal3 area marker on a lane pin's own wire, and two of their decks had not ended after 2 h 10 min.
 - The hand-off abstract's open reserved-track spans include many short ones (under 10 um) beside and between the memories, which the chip can hardly use. The memories' outlines are taken as their Metal4, so no track is opened between a memory's own Metal4 stripes.
 - Orientations other than R0 and the chip grid's drop up to the block pins are pending.
+- The timing views carry no on-chip variation, because the timing model leaves out the constraints' derates. Against the hand-off netlist under the ``func`` constraints they are up to 0.33 ns optimistic at the slow corner. The chip must add its own margin for the block's setup and hold checks until the views are written with the derates.
+- The top's earliest insertion delay in its timing views stops at the lane clock pins, 0.95 ns before the earliest lane register (slow). The latest is right.
+- Sign-off reads the flow platform's cell Liberty (revision 0.1.3), while the timing views and the chip read the kit's (revision 0.1.4). With the kit's, the hand-off views give worst slacks up to 77 ps below sign-off's.
