@@ -18,15 +18,8 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # DRIVERS AND LOADS
-# Inputs take the transition that the top delivers at the lane's pins rather
-# than a driving cell at the pin. In flat timing of run R4 the top's
-# repeaters and wires gave up to 0.22 ns at the data inputs (1.12 ns at the
-# reset of two lanes) and up to 0.35 ns at the clock, where the driving
-# cell gave 0.03 ns. The lane's timing view states these values as the pins'
-# max_transition, so the top's repair holds its side to them.
 # Outputs see one repeater of the top and about 100 um of its wire.
-set_input_transition 0.30 [all_inputs -no_clocks]
-set_input_transition 0.40 [get_ports core_clk]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS

@@ -51,7 +51,7 @@ The budgets are those of the top's constraints, which the hand-off writes out fo
 - The clock uncertainty is 0.225 ns for setup and 0.050 ns for hold, with derates of 0.95 and 1.05 on cells and nets.
 - ``spike_data[23:16]`` are not read.
 
-The lane's pins lie on Metal4 between reserved tracks, all in the hand-off abstract of F5. Its budgets hold in all three modes, with a transition of 0.30 ns on every input, 0.40 ns on ``core_clk`` and 20 fF on every output. The lane's timing views give these transitions as each input's ``max_transition``, so the top's repair and sign-off hold the lane's pins to them. In flat timing of R4, before these limits, the top delivered up to 0.22 ns at the lane's data inputs, 1.12 ns at ``core_rst_n`` of two lanes and 0.35 ns at ``core_clk``.
+The lane's pins lie on Metal4 between reserved tracks, all in the hand-off abstract of F5. Its budgets hold in all three modes, with ``sg13g2_buf_4`` on every input and 20 fF on every output. The lane's timing views limit every input to a transition of 0.30 ns (``max_transition``), so the top's repair and sign-off hold the lane's pins near what the lane was closed with (0.285 ns at ``core_clk``). At 0.30 ns on every data input the lane's input paths keep +0.31 ns (R4's lane, 0.04 ns less than with the driving cell). In R4, before the limit, the top delivered up to 0.22 ns at the lane's data inputs, 0.41 ns at ``scan_en`` and 1.06 ns at ``core_rst_n`` of two lanes, and 0.12 to 0.25 ns at ``core_clk``.
 
 .. list-table::
    :header-rows: 1

@@ -35,9 +35,11 @@ if {$::env(STAGE) eq "9_final"} {
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 
 # INPUT TRANSITIONS
-# The lane is closed with the input transitions of its constraints, so its
-# view gives them as each input's limit, and the top's repair and sign-off
-# hold the lane's pins to them.
+# The lane is closed with sg13g2_buf_4 driving each input, which gives
+# 0.285 ns at its clock pin and a few tens of ps at the others. Its view
+# limits every input to 0.30 ns, so the top's repair and sign-off hold the
+# lane's pins near what the lane was closed with. At 0.30 ns on every data
+# input R4's lane keeps +0.31 ns on its input paths (0.04 ns less).
 if {$level eq "pcg_lane"} {
     set view $out/${level}_$corner.lib
     set file [open $view]
@@ -51,7 +53,7 @@ if {$level eq "pcg_lane"} {
         if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
             set pin $name
         } elseif {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
-            lappend kept "${indent}max_transition : [expr {$pin eq "core_clk" ? 0.40 : 0.30}];"
+            lappend kept "${indent}max_transition : 0.30;"
             incr limited
             set pin ""
         }
