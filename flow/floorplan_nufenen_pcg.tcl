@@ -182,7 +182,29 @@ foreach port [get_ports drain_*] {
     }
 }
 set_io_pin_constraint -pin_names $drain_pins -region right:4-[expr {$lane_y - 4.0}]
-set_io_pin_constraint -pin_names [get_ports {scan_* bist_*}] -region bottom:*
+# The self-test's start, done and fail pins stand at the foot of the channel
+# nearest the middle of the tables. The controller's state and table compare
+# are placed in the band below the tables, and the flags' own gates go to the
+# channel's mouth (flow/place.tcl), so each path into a flag crosses the lane
+# row once. Left to the pin placer, the pins stood below the next channel
+# east, 1.2 mm from the controller, and the path from the start sample ran up,
+# 1 mm west along the band and back (6.5 ns at placement, run R4). The pins
+# are 8 um apart, which leaves each register and its gates sites of their own
+# for the padding rule (DPL-0033 near these registers in run R3).
+set table_middle [expr {($core_x + [lindex $table_gaps end]) / 2}]
+set lane_spans [lsort -real -index 0 [lmap inst $lanes {
+    set box [$inst getBBox]
+    list [microns [$box xMin]] [microns [$box xMax]]
+}]]
+set bist_x {}
+foreach west [lrange $lane_spans 0 end-1] east [lrange $lane_spans 1 end] {
+    set middle [expr {([lindex $west 1] + [lindex $east 0]) / 2}]
+    if {$bist_x eq "" || abs($middle - $table_middle) < abs($bist_x - $table_middle)} {
+        set bist_x $middle
+    }
+}
+place_edge_pins {bist_done bist_start bist_fail} south [expr {$bist_x - 12.0}] [expr {$bist_x + 12.0}] Metal2
+set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:*
 place_pins -hor_layers {Metal3 Metal5} -ver_layers Metal2 -min_distance 1 -min_distance_in_tracks
 
 # REPORT

@@ -226,6 +226,54 @@ proc gate_beside {register} {
         [$gate getName] [$register getName] [microns [expr {abs($x - $old_x) + abs($y - $old_y)}]] [llength $strung]]
 }
 
+proc unbuffered_driver {net} {
+    set driver [cell_driver $net]
+    while {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        set driver [cell_driver [[$driver findITerm A] getNet]]
+    }
+    return $driver
+}
+
+# The fanout-free cone of a set of registers' D pins: every gate in their
+# fan-in whose loads all lie in the cone or on those pins.
+proc exclusive_cone {registers} {
+    set cone {}
+    set nets [lmap register $registers {[$register findITerm D] getNet}]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        set driver [cell_driver $net]
+        if {$driver eq "NULL" || ![logic_cell $driver] || $driver in $cone} {
+            continue
+        }
+        lappend cone $driver
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst $cone {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                foreach load [cell_loads [$iterm getNet]] {
+                    if {$load ni $cone && $load ni $registers} {
+                        set cone [lsearch -all -inline -not -exact $cone $inst]
+                        set changed 1
+                        break
+                    }
+                }
+            }
+        }
+    }
+    return $cone
+}
+
 if {$level eq "nufenen_pcg"} {
     set core [$block getCoreArea]
     set die [$block getDieArea]
@@ -284,6 +332,86 @@ if {$level eq "nufenen_pcg"} {
     # of the first fix alone).
     gate_beside $sample
     gate_beside [lindex [port_chain [$block findBTerm drain_ready]] end]
+
+    # SELF-TEST FLAGS
+    # The flags' pins stand at the foot of a channel between two lanes
+    # (flow/floorplan_nufenen_pcg.tcl). Of the gates that feed only the flags'
+    # registers, those that drive a D pin or read a flag go beside the
+    # register, and the rest to the band at the channel's mouth. Each path
+    # from the controller then reaches the mouth along the band and crosses
+    # the lane row once, straight down.
+    set flags [lmap name {bist_done bist_fail} {lindex [port_chain [$block findBTerm $name]] end}]
+    set pin_box [[lindex [[$block findBTerm bist_done] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set mouth_x {}
+    foreach west [insts_of_master pcg_lane] {
+        foreach east [insts_of_master pcg_lane] {
+            set west_edge [[$west getBBox] xMax]
+            set east_edge [[$east getBBox] xMin]
+            if {$west_edge <= $pin_x && $pin_x <= $east_edge && ($mouth_x eq "" || $east_edge - $west_edge < $gap)} {
+                set gap [expr {$east_edge - $west_edge}]
+                set mouth_x [expr {($west_edge + $east_edge) / 2}]
+                set lane_top [[$west getBBox] yMax]
+            }
+        }
+    }
+    if {$mouth_x eq ""} {
+        error "place: the pin bist_done stands below no channel between lanes"
+    }
+    set mouth_x [expr {[$core xMin] + (($mouth_x - [$core xMin]) / $site_width) * $site_width}]
+    set mouth_y [expr {[$core yMin] + (($lane_top - [$core yMin] + $row - 1) / $row) * $row}]
+    set moved 0
+    set strung {}
+    foreach inst [exclusive_cone $flags] {
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend strung [$inst getName]
+            continue
+        }
+        set register {}
+        foreach iterm [$inst getITerms] {
+            set source [unbuffered_driver [$iterm getNet]]
+            if {$source in $flags} {
+                set register $source
+            } elseif {[$iterm isOutputSignal]} {
+                foreach flag $flags {
+                    if {[unbuffered_driver [[$flag findITerm D] getNet]] eq $inst} {
+                        set register $flag
+                    }
+                }
+            }
+        }
+        if {$register ne ""} {
+            $inst setLocation {*}[$register getLocation]
+        } else {
+            $inst setLocation $mouth_x $mouth_y
+            incr moved
+        }
+    }
+
+    # The placer's buffers on the outputs of the flags and the start sample
+    # stand where it had left those registers, in the band, and are taken
+    # out with the cone's own. In run T17d one of them took bist_fail's Q up
+    # to the band and back down to its feedback gate (3.7 mm, +0.532 ns at
+    # the route stage).
+    foreach name {bist_done bist_fail bist_start} {
+        set chain [port_chain [$block findBTerm $name]]
+        set nets [list [[[lindex $chain end] findITerm Q] getNet]]
+        while {[llength $nets] > 0} {
+            set net [lindex $nets end]
+            set nets [lrange $nets 0 end-1]
+            foreach load [cell_loads $net] {
+                if {[string match sg13g2_buf_* [[$load getMaster] getName]] && $load ni $chain} {
+                    lappend strung [$load getName]
+                    lappend nets [[$load findITerm X] getNet]
+                }
+            }
+        }
+    }
+    if {[llength $strung] > 0} {
+        remove_buffers {*}$strung
+    }
+    puts [format "place: %d gates of the self-test flags set at the channel mouth (%.1f, %.1f), %d buffers taken out" \
+        $moved [microns $mouth_x] [microns $mouth_y] [llength $strung]]
 }
 
 stitch_scan_chains
