@@ -536,9 +536,89 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - 0 router markers; sign-off DRC clean (extra rules left out); rule check 0
      - 178,542 (sign-off)
+   * - T17a
+     - ``nufenen_pcg``
+     - trial: placement to global route
+     - flow of commit fe5912c on R4's lane and views, 4 threads; repeats R4 at both stages
+     - -0.07 (placement); +0.214 (route stage)
+     - -0.19 (placement); 0 (route stage)
+     - +0.068 (route stage)
+     - 0
+     - not routed
+     - 142,715
+   * - T17b
+     - ``nufenen_pcg``
+     - trial: placement to global route
+     - as T17a with ``scan_out[0]`` fixed at x 4.32 um (R3's floorplan); ``bist_fail``'s D gate left in the band
+     - -0.39 (placement); -1.036 (route stage), ``bist_fail``
+     - -0.39 (placement); -1.036 (route stage)
+     - +0.080 (route stage)
+     - 0
+     - not routed
+     - 143,474
+   * - T17c
+     - ``nufenen_pcg``
+     - trial: placement to global route
+     - self-test pins at the foot of the channel between lanes 0 and 1, 8 um wide; the flags' fanout-free cone beside the registers or at the channel's mouth
+     - -0.10 (placement); +0.126 (route stage)
+     - -0.10 (placement); 0 (route stage)
+     - +0.081 (route stage)
+     - 0
+     - not routed
+     - 142,730
+   * - T17d
+     - ``nufenen_pcg``
+     - trial: placement to global route
+     - as T17c with ``scan_out[0]`` fixed at x 4.32 um; a placer's buffer in the band on ``bist_fail``'s Q (+0.532 ns there)
+     - -0.15 (placement); +0.090 (route stage)
+     - -0.15 (placement); 0 (route stage)
+     - -0.049 (route stage)
+     - 0
+     - not routed
+     - 142,715
+   * - T17e
+     - ``nufenen_pcg``
+     - trial: placement to global route
+     - the change: pins 24 um wide, the placer's buffers on the flags' and start sample's Q nets taken out
+     - -0.04 (placement); +0.034 (route stage)
+     - -0.04 (placement); 0 (route stage)
+     - +0.081 (route stage)
+     - 0
+     - not routed
+     - 142,701
+   * - T17f
+     - ``nufenen_pcg``
+     - trial: placement to global route
+     - as T17e without taking out the Q nets' buffers, ``scan_out[0]`` fixed at x 4.32 um (+0.632 at ``bist_fail``)
+     - -0.07 (placement); +0.034 (route stage)
+     - -0.07 (placement); 0 (route stage)
+     - +0.080 (route stage)
+     - 0
+     - not routed
+     - 142,394
+   * - T17g
+     - ``nufenen_pcg``
+     - trial: placement to global route
+     - the change, ``scan_out[0]`` fixed at x 4.32 um
+     - -0.07 (placement); +0.081 (route stage)
+     - -0.07 (placement); 0 (route stage)
+     - +0.081 (route stage)
+     - 0
+     - not routed
+     - 142,296
+   * - T17h
+     - ``nufenen_pcg``
+     - trial: placement to global route
+     - the change, self-test pins 3 um east
+     - -0.04 (placement); +0.208 (route stage)
+     - -0.04 (placement); 0 (route stage)
+     - +0.074 (route stage)
+     - 0
+     - not routed
+     - 142,349
 
 Synthesis S2 (``synth -noabc``, Q = 6) gives the cell counts: lane 16,612 without buffers and ties (19,404 with its 2,791 tie cells), top 2,638 (3,823). Hold at placement is with ideal clocks and is not judged before the clock tree.
 
 Synthesis S3, with one datapath per bank pair, gives the lane 18,777 cells without buffers and ties (21,759 with them) and 2,469 flops. L6 to L15 and T2 are on S3. The lanes of T1 and earlier runs had the outline 743.04 x 1,379.70 um.
 
-See the records "Lane adders after synthesis" for L1 to L4, "Lane timing repair at placement" for L5, "Lane clock tree and first global route" for C1 and R1, "Lane floorplan for routing" for L6 to L15, "Lane with upright banks" for L16 to L21 and the sign-off runs F3 to F5, "Top to GDS and sign-off" for T3 to T7, "Top against the corrected lane views" for T8 to T10, "Hold margins and the ECO stage" for F6 and the ECO stage, "Rule check: clock trunks and the reserved tracks" for the rule check and F7, "Top clock tree: the read data gate" for T11 and T12, "Release 1.0" for the release run, "Flat timing: the drain's ready sample and the input paths' hold" for F8 and T13 to T15, "Closing run R2" for R2 and R3, and "Closing run R4: scan output gates" for T16 and R4. "Lane first pass to GDS and sign-off" has F1 and F2, and "Scan shift and four-state checks" the project's own checks.
+See the records "Lane adders after synthesis" for L1 to L4, "Lane timing repair at placement" for L5, "Lane clock tree and first global route" for C1 and R1, "Lane floorplan for routing" for L6 to L15, "Lane with upright banks" for L16 to L21 and the sign-off runs F3 to F5, "Top to GDS and sign-off" for T3 to T7, "Top against the corrected lane views" for T8 to T10, "Hold margins and the ECO stage" for F6 and the ECO stage, "Rule check: clock trunks and the reserved tracks" for the rule check and F7, "Top clock tree: the read data gate" for T11 and T12, "Release 1.0" for the release run, "Flat timing: the drain's ready sample and the input paths' hold" for F8 and T13 to T15, "Closing run R2" for R2 and R3, "Closing run R4: scan output gates" for T16 and R4, and "Self-test flags: paths set by the floorplan" for T17a to T17h. "Lane first pass to GDS and sign-off" has F1 and F2, and "Scan shift and four-state checks" the project's own checks.
