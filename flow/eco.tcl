@@ -124,16 +124,16 @@ if {$slew_misses > 0} {
 if {$hold_misses} {
     repair_hold_at_pins eco $hold_margin $setup_margin
 }
-# Setup is repaired by sizing and pin swaps only: on the routed database the
-# incremental global route holds no complete route for a net that buffering
-# would cut, and the lane's repair stopped there (RSZ-0074, found route to 1
-# pins, expected 2) in a closing run whose detailed route left -0.067 ns.
-# Sizing alone then reached -0.017 ns, with pin swaps +0.021 ns before the
-# patch was routed and -0.020 ns extracted after it; with a setup margin of
-# 0.06 ns, +0.041 ns and -0.019 ns. Sign-off's extraction read the lane's
-# setup 0.057 ns better than this stage's in R1.
+# Setup is repaired by sizing only. On the routed database the incremental
+# global route holds no complete route for a net that buffering would cut,
+# and the lane's repair stopped there (RSZ-0074, found route to 1 pins,
+# expected 2). A pin swap moves a net onto another input while the timer
+# keeps the net's extracted parasitics, and its gain did not survive the
+# patch's route: in trial T20 the lane's swaps read -0.032 to +0.066 ns and
+# gave -0.075 ns extracted, and sizing alone from the same database +0.072
+# ns.
 if {$setup_misses} {
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal -skip_pin_swap \
         -skip_buffering -skip_gate_cloning
 }
 
