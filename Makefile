@@ -173,6 +173,9 @@ build/nufenen_pcg/2_floorplan.odb build/nufenen_pcg/5_place.odb: build/pcg_lane/
 .PHONY: handoff
 handoff: build/handoff/pcg_lane/done build/handoff/nufenen_pcg/done
 
+# The top's timing views are written against the lane's hand-off views.
+build/handoff/nufenen_pcg/done: build/handoff/pcg_lane/done
+
 build/handoff/%/done: build/%/9_final.gds flow/lib.tcl flow/rules/manufacturing.tcl flow/handoff_abstract.tcl flow/antenna.tcl \
     flow/timing_model.tcl \
     flow/handoff.tcl $(CONSTRAINTS)

@@ -41,11 +41,11 @@ proc read_kit {{extra_lefs {}} {extra_libs {}} {corners {slow fast}}} {
 }
 
 # The top sees each lane through the lane's abstract and timing views.
-proc read_level_kit {level {corners {slow fast}}} {
+proc read_level_kit {level {corners {slow fast}} {lane_views build/pcg_lane}} {
     if {$level eq "nufenen_pcg"} {
         read_kit build/pcg_lane/pcg_lane.lef \
-            [list slow build/pcg_lane/pcg_lane_slow.lib typ build/pcg_lane/pcg_lane_typ.lib \
-                fast build/pcg_lane/pcg_lane_fast.lib] $corners
+            [list slow $lane_views/pcg_lane_slow.lib typ $lane_views/pcg_lane_typ.lib \
+                fast $lane_views/pcg_lane_fast.lib] $corners
     } else {
         read_kit {} {} $corners
     }

@@ -119,6 +119,14 @@ rename sdc_set_input_delay set_input_delay
 rename set_load {}
 rename sdc_set_load set_load
 
+# The views hold each level's own variation, so the chip leaves a block's
+# arcs underated, and so does the top with its lanes.
+if {$level eq "nufenen_pcg"} {
+    set lanes [get_cells -filter "ref_name == pcg_lane" *]
+    set_timing_derate -early -cell_delay 1.0 $lanes
+    set_timing_derate -late -cell_delay 1.0 $lanes
+}
+
 # Diagnosis only: DERATE=0 times the level without the constraints' derates.
 if {[info exists ::env(DERATE)] && !$::env(DERATE)} {
     set_timing_derate -early 1.0
