@@ -47,14 +47,17 @@ unset text
 # Everything the views print while they are read goes to a log of its own.
 set log $work/${level}_${mode}_$corner.log
 log_begin $log
+# The Liberty files are those that sign-off read, since its figures are the
+# reference: the flow platform's cell Liberty, which is an older revision
+# than the kit's, the kit's memories, and at the top the flow's own lane
+# views, which carry no derates of their own.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty [need $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$condition.lib]
+read_liberty [need $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$condition.lib]
 foreach name {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
     read_liberty [need $kit/sg13g2_sram/lib/${name}_[string map {m40C m55C} $condition].lib]
 }
-# The top is timed with the lanes' timing views, as its sign-off is.
 if {$level eq "nufenen_pcg"} {
-    read_liberty [need $views/pcg_lane/pcg_lane_$corner.lib]
+    read_liberty [need build/pcg_lane/pcg_lane_$corner.lib]
 }
 read_verilog [need $views/$level/$level.v]
 link_design $level
