@@ -402,10 +402,29 @@ foreach layer $routing_layers {
 # RESERVED TRACKS
 # A track is open over its clearance (half its width and the spacing on each
 # side) along the whole outline, except over a memory that comes within that
-# clearance.
+# clearance. Beside wide metal the kit's spacing table asks more than the
+# rule's spacing, so the track is also closed where a memory's own wide
+# shape runs along it within half its width and that larger spacing (the
+# banks' Metal4 stripes that reach their east and west edges, 0.24 um).
 set pitch [expr {round($rules_reserved_pitch * $units)}]
 set offset [expr {round($rules_reserved_offset * $units)}]
 set clearance [expr {round(($rules_reserved_width / 2.0 + $rules_reserved_spacing) * $units)}]
+set reserved_metal [[ord::get_db_tech] findLayer $rules_reserved_layer]
+set wide {}
+foreach box [expr {[info exists drawn($rules_reserved_layer)] ? $drawn($rules_reserved_layer) : {}}] {
+    lassign $box x0 y0 x1 y1
+    set inside 0
+    foreach memory $memories {
+        lassign $memory m0 n0 m1 n1
+        if {$x0 >= $m0 && $x1 <= $m1 && $y0 >= $n0 && $y1 <= $n1} {
+            set inside 1
+        }
+    }
+    set spacing [$reserved_metal findV55Spacing [expr {min($x1 - $x0, $y1 - $y0)}] [expr {$y1 - $y0}]]
+    if {$inside && $spacing > round($rules_reserved_spacing * $units)} {
+        lappend wide [list $x0 $y0 $x1 $y1 [expr {round($rules_reserved_width / 2.0 * $units) + $spacing}]]
+    }
+}
 set metal4 [merge [expr {[info exists obstruction($rules_reserved_layer)] ? $obstruction($rules_reserved_layer) : {}}]]
 set tracks 0
 set closed_tracks {}
@@ -419,6 +438,12 @@ for {set center $offset} {$center + $clearance <= [$die dx]} {incr center $pitch
     foreach memory $memories {
         lassign $memory m0 n0 m1 n1
         if {$m0 - $clearance < $center && $center < $m1 + $clearance} {
+            lappend spans [list $n0 $n1]
+        }
+    }
+    foreach shape $wide {
+        lassign $shape m0 n0 m1 n1 reach
+        if {$m0 - $reach < $center && $center < $m1 + $reach} {
             lappend spans [list $n0 $n1]
         }
     }
