@@ -43,7 +43,7 @@ Pins and budgets
 
 .. include:: pins_nufenen_pcg.rst
 
-The budgets are those of the top's constraints, which the hand-off writes out for each mode. Each counts from the mean clock arrival at the block's own registers, not from the clock pin, and the hand-off constraints give it against one reference register (``desc_wdata[0]`` for ``core_clk``, ``hold_addr[0]`` for ``mgmt_clk``). An input may reach its pin up to the input budget after that arrival, and the outside may take up to the output budget before the next edge. Every input is driven by ``sg13g2_buf_4`` (pin X) and every port has a buffer of its own (T7).
+The budgets are those of the top's constraints, which the hand-off writes out for each mode. Each counts from the mean clock arrival at the block's own registers, not from the clock pin, and the hand-off constraints give it against one reference register, the one nearest that mean at all three corners (``desc_data[67]`` for ``core_clk`` and ``hold_addr[3]`` for ``mgmt_clk``, the registers that sign-off takes at the slow corner). An input may reach its pin up to the input budget after that arrival, and the outside may take up to the output budget before the next edge. Every input is driven by ``sg13g2_buf_4`` (pin X) and every port has a buffer of its own (T7).
 
 - ``func`` and ``bist`` share every budget. In ``bist`` the self-test controller drives the memories' test ports and the functional ports stay constrained.
 - In ``shift`` both clocks run at 40 ns and every budget keeps its value in ns. Both resets are then inputs of their own clock, 3.75 / 0.0 ns.
@@ -114,7 +114,7 @@ Both clock pins are driven by ``sg13g2_buf_4`` in the constraints. The clocks ar
      -
      - R4
 
-Inside a lane the clock reaches its registers 1.836 ns after the lane pin on average at the slow corner and 0.806 ns at the fast corner, its port registers lie within 0.157 ns and 0.076 ns of that mean, and its worst clock slew is 98.6 ps at the typical corner (R4, as in R2). The lane's views give clock tree paths of 0.945 to 1.709 ns (slow) and 0.463 to 0.816 ns (fast) (hand-off views of F5).
+Inside a lane the clock reaches its registers 1.836 ns after the lane pin on average at the slow corner and 0.806 ns at the fast corner, its port registers lie within 0.157 ns and 0.076 ns of that mean, and its worst clock slew is 98.6 ps at the typical corner (R4, as in R2). The lane's views give clock tree paths of 0.945 to 1.709 ns (slow) and 0.463 to 0.816 ns (fast) (hand-off views of F5). R4's hand-off views, which carry the derates, give 0.902 to 1.802 ns (slow) and 0.444 to 0.866 ns (fast), and the top's give 1.792 to 3.555 ns (slow) and 0.915 to 1.702 ns (fast), measured to the lanes' registers.
 
 Resets
 ------
@@ -243,6 +243,8 @@ The top's width is 1,745 reserved pitches and the lane's 401. The lane origins s
      - 678.07 + 829.44 k to 815.04 + 829.44 k
      - 84.42 to 787.25, 789.25 to 1,492.08
 
+The banks' horizontal Metal4 stripes reach the east and west edges of their columns. The kit asks 0.24 um of spacing beside metal wider than 0.39 um, so the track just outside each column (x 184.32 and 677.76 + 829.44 k) is closed beside every stripe, 1,322 um of its 1,406 um along the column, and the chip can hardly use it there.
+
 Scan and self-test
 ------------------
 
@@ -366,10 +368,10 @@ Views
      - ``flow/handoff_abstract.tcl`` on the final database: signal pins as in the database, Metal1 to Metal3 and Metal5 obstructed over the outline less the keep-out, Metal4 obstructed between the reserved tracks and over any span of a track that the block's Metal4 (the memories' outlines included) comes within the track's spacing of, TopMetal1 obstructed only over the block's signal wires, the supply straps as TopMetal1 pins, TopMetal2 free. The top's abstract takes the lanes' shapes from the lane's final database. Every signal pin carries its antenna area from the next run on (see below). The flow's own lane abstract, which the top is built against, stays obstructed on every layer
    * - Timing views
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - ``write_timing_model`` on the final database in mode ``func``, one corner a session, with the level's driving cells left out and the extracted parasitics written and read back before the view is written
+     - ``write_timing_model`` on the final database in mode ``func``, one corner a session, with the level's driving cells left out and the extracted parasitics written and read back, and then every arc timed again in the same session with the constraints' derates. Delay tables have points at 5, 10, 15 and 20 fF besides the template's, and the top's clock tree paths reach the lanes' registers through the lane views' own
    * - Constraints
      - ``LEVEL_func.sdc``, ``LEVEL_bist.sdc``, ``LEVEL_shift.sdc``
-     - ``write_sdc`` in a slow-corner session, with clocks propagated and every budget as a number against its reference register
+     - ``write_sdc`` in a session with all three corners and the hand-off parasitics read (scaled for each corner as sign-off scales them), with clocks propagated and every budget as a number against its reference register
    * - Parasitics
      - ``LEVEL.spef``
      - one extraction of the final database with the kit's rules
@@ -394,7 +396,7 @@ Views
      - ``fast_1p32V_m55C``, the kit's only fast memory view
      - 192.5 pF, 204.7 pF
 
-The hand-off parasitics are the kit's nominal extraction. Sign-off extracts each level afresh with the same rules, and its slow and fast corners scale the capacitance by 1.12 and 0.88, which are the ratios of the wire capacitance it reports for both levels. To match sign-off, a flat analysis scales the hand-off parasitics in the same way and reads the lane's file once for each lane instance (``read_spef -path``). The views were written without the driving cells because the timing model counts a port's driver into every arc, so the chip's own drivers apply. R4's abstracts carry no antenna areas. The top therefore puts a diode beside every lane input and every gate that a lane output drives, and the same hazard holds for the chip's nets at the block's pins. Both abstract writers now give every signal pin its antenna area: an input the gate area of every cell pin that its net reaches inside the level, an output the diffusion area of the pins that drive it, each from the masters' own LEF figures. At the top a lane pin on the net counts with the figure in the flow's lane abstract. An input that reaches no gate (``spike_data[23:16]``) is given a gate area of 0. Views written after R4 carry these areas, and the top is then built against a lane abstract that has them.
+The hand-off parasitics are the kit's nominal extraction. Sign-off extracts each level afresh with the same rules, and its slow and fast corners scale the capacitance by 1.12 and 0.88, which are the ratios of the wire capacitance it reports for both levels. To match sign-off, a flat analysis scales the hand-off parasitics in the same way and reads the lane's file once for each lane instance (``read_spef -path``). The views were written without the driving cells because the timing model counts a port's driver into every arc, so the chip's own drivers apply. The timing views carry the block's on-chip variation (the constraints' derates of 0.95 and 1.05), so the chip must leave the block's own arcs underated, with a cell derate of 1.0 on the block's instance, to avoid counting the variation twice. The flow's own lane views, against which the top is built, carry no derates, because the top's constraints derate their delay arcs. R4's abstracts carry no antenna areas. The top therefore puts a diode beside every lane input and every gate that a lane output drives, and the same hazard holds for the chip's nets at the block's pins. Both abstract writers now give every signal pin its antenna area: an input the gate area of every cell pin that its net reaches inside the level, an output the diffusion area of the pins that drive it, each from the masters' own LEF figures. At the top a lane pin on the net counts with the figure in the flow's lane abstract. An input that reaches no gate (``spike_data[23:16]``) is given a gate area of 0. The views written again from R4's databases carry these areas, and the next run builds the top against a lane abstract that has them.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -408,21 +410,21 @@ Reading the views back
      - Compares
      - Bound
    * - Timing views
-     - every arc of each corner's view against the timer on the hand-off netlist and parasitics under the ``func`` constraints, driving cells dropped as the views were written: setup and hold at each input against the capture clock's own delay, clock to output at the load the constraints give the port, and the earliest and latest clock arrival at the level's registers for the clock pins
+     - every arc of each corner's view against the timer on the hand-off netlist and parasitics under the ``func`` constraints and their derates, driving cells dropped as the views were written and the top's lanes underated: setup and hold at each input against the capture clock's own delay, clock to output at the load the constraints give the port, and the earliest and latest clock arrival at the level's registers for the clock pins
      - 20 ps an arc
    * - Abstract
      - each abstract, read with the kit's technology LEF, against the level's final database: pins, obstructions over every shape of the level, the open reserved tracks, TopMetal2 and the keep-out, and antenna areas on every signal pin
      - exact, in database units
    * - Constraints
-     - each mode's hand-off constraints read with the hand-off netlist, the kit's Liberty and the hand-off parasitics scaled as sign-off scales them, against sign-off's worst setup and hold for the mode and corner
+     - each mode's hand-off constraints read with the hand-off netlist, the Liberty files that sign-off read and the hand-off parasitics scaled as sign-off scales them, against sign-off's worst setup and hold for the mode and corner
      - 5 ps, and no warning
    * - Pin table
      - the table under Pins and budgets, written from the abstract
      - not a check
 
-A view's arc is a table lookup at the constraints' operating point, so a correct view differs from the timer only where the port's load falls between two index points of the table (1 and 23.4 fF either side of the 10 and 20 fF loads) and by the five digits it is written with. We allow 20 ps, under half of the top's sign-off setup slack of 0.052 ns, so an error within it cannot turn a passing chip path into a failing one on its own.
+A view's arc is a table lookup at the constraints' operating point, and the delay tables have index points at the constraints' 10 and 20 fF loads, so a correct view differs from the timer only by the five digits it is written with. We allow 20 ps, under half of the top's sign-off setup slack of 0.052 ns, so an error within it cannot turn a passing chip path into a failing one on its own.
 
-Sign-off scales the capacitance only through the unit line of its parasitics file, so the hand-off file is scaled the same way (``*C_UNIT 1.12 PF`` at the slow corner, 0.88 at the fast corner) and is otherwise the file sign-off reads. The worst slacks must then agree to within the reports' rounding. We allow 5 ps for the remaining differences between the two sessions. The top is timed with the lanes' timing views, as its sign-off is, so that the comparison is like for like. Flat timing covers the lanes' netlists.
+Sign-off scales the capacitance only through the unit line of its parasitics file, so the hand-off file is scaled the same way (``*C_UNIT 1.12 PF`` at the slow corner, 0.88 at the fast corner) and is otherwise the file sign-off reads. The worst slacks must then agree to within the reports' rounding. We allow 5 ps for the remaining differences between the two sessions. The check reads the Liberty files that sign-off read, so that the comparison is like for like: the flow platform's cell Liberty, the kit's memories and, at the top, the flow's own lane views. The budgets' reference registers can still differ, since the hand-off constraints take one register for all three corners and sign-off one a corner. Flat timing covers the lanes' netlists.
 
 These figures rest on an abstract or a typical-only model:
 
@@ -443,6 +445,6 @@ The hand-off has these further open points:
 - The top's DRC runs without the kit's extra rules. Over T5's GDS those rules found one Metal3 area marker on a lane pin's own wire, and two of their decks had not ended after 2 h 10 min.
 - The hand-off abstract's open reserved-track spans include many short ones (under 10 um) beside and between the memories, which the chip can hardly use. The memories' outlines are taken as their Metal4, so no track is opened between a memory's own Metal4 stripes.
 - Orientations other than R0 and the chip grid's drop up to the block pins are pending.
-- The timing views carry no on-chip variation, because the timing model leaves out the constraints' derates. Against the hand-off netlist under the ``func`` constraints they are up to 0.33 ns optimistic at the slow corner. The chip must add its own margin for the block's setup and hold checks until the views are written with the derates.
-- The top's earliest insertion delay in its timing views stops at the lane clock pins, 0.95 ns before the earliest lane register (slow). The latest is right.
-- Sign-off reads the flow platform's cell Liberty (revision 0.1.3), while the timing views and the chip read the kit's (revision 0.1.4). With the kit's, the hand-off views give worst slacks up to 77 ps below sign-off's.
+- Sign-off reads the flow platform's cell Liberty (revision 0.1.3), while the timing views and the chip read the kit's (revision 0.1.4). With the kit's, the hand-off constraints give worst slacks up to 103 ps below sign-off's, and the top's setup at the slow corner is -0.050 ns in ``func`` and ``bist``.
+- The flow's own lane views carry no derates, so the lane's setup and hold checks enter the top's flow and sign-off without the lane's on-chip variation. Written with the derates, they would need the top's constraints to leave the lanes underated.
+- R4's hand-off views were written again with R4's lane constraints. The lane's current constraints set input transitions in place of a driving cell, and views written with them move the lane's clock tree paths by about 0.14 ns (slow).

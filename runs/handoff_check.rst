@@ -206,3 +206,115 @@ Not checked
 - Input paths into the other clock's registers are bounded by the register port's own exceptions and are not compared.
 - The abstract check handles any orientation of a cell but only R0 for a lane, the only orientation the top places. The keep-out is checked in the abstract, not in the database.
 - The GDS, the netlist with supply pins and the SPEF itself are not read back except as inputs to the checks above.
+
+Views written again from R4's databases
+---------------------------------------
+
+We traced each finding to its cause, changed the writers (and in two places the checks), and wrote both levels' views again from R4's final databases by the recipe of ``make handoff``, run by hand because make would have rebuilt the databases after the flow's later changes. The lane's constraints have taken input transitions in place of a driving cell since R4, and R4 was closed and signed off without them, so the views were written and read back with R4's lane constraints (commit dca2ca3) in place of the current file. ``make handoff-check`` on these views then passes every check of both levels and ends with exit status 0.
+
+**Derates.** ``write_timing_model`` has no option for on-chip variation and times the level as if every derate were 1.0. ``flow/timing_model.tcl`` therefore times every arc of a hand-off view again in its own session, with the constraints' derates, and writes the timer's figure in place of the model's: setup and hold with the input launched at its clock's edge, clock to output at every load of the table, and the earliest and latest clock arrival at the registers. Transitions are not derated and stay as written. Run with the derates at 1.0 (lane, slow corner), the replaced arcs equal the model's to 0.0 ps at every input and clock pin. The views now carry the block's variation, so the chip must set the block instance's cell derate to 1.0, and the top does the same for its lanes when its views are written and read back. The flow's own lane views are still written without derates, because the top's constraints derate their delay arcs.
+
+**The top's insertion delay.** ``write_timing_model`` takes a lane's clock pin as a register. The top's clock tree paths now take each lane pin's arrival plus the lane view's own clock tree path of the same edge. At the slow corner they run from 1.792 ns (R4's view 0.937 ns) to 3.555 ns.
+
+**Clock to output below 23.4 fF.** The timer reduces a net's parasitics with the load its port has at the first delay calculation, and a later ``set_load`` moves the delay only in part. With the detailed net at ``desc_credit`` (slow, without derates) the arrival was 2.596 ns with 1 fF set before the parasitics were read, 2.614 ns with 5 fF and 2.682 ns with 20 fF, but stayed at 2.682 ns for every load down to 1 fF once the constraints' 20 fF had been timed. ``write_timing_model`` builds its tables by such later loads, so R4's tables were wrong and the check, whose loads come before the first arrival, was right. The writer now sets each load on every output and reads the parasitics again before it takes the arrivals, and its delay tables have points at 5, 10, 15 and 20 fF as well, because the delay bends between the template's 1 and 23.4 fF. The check is unchanged on this point.
+
+**Constraints against sign-off.** With sign-off's cell Liberty, the remaining differences were the budgets' reference registers. ``flow/handoff.tcl`` read the constraints before any parasitics were loaded, so the register nearest the mean arrival was chosen from a clock tree without wires. R4's top budgets counted from ``desc_wdata[64]``, 63 ps before the mean at the slow corner (54 ps typical, 55 ps fast), and the lane's from ``load_data[0]``, 29, 17 and 13 ps before it. Every input and output path gained or lost that much against sign-off, which picks the register nearest the mean in each corner's own session. The writer now reads the hand-off parasitics first, scaled for each corner as sign-off scales them, and has all three corners loaded, so the register is the one nearest the mean at every corner: ``slot_mean[5]`` in the lane (within 2.5 ps of sign-off's mean at each corner), ``desc_data[67]`` and ``hold_addr[3]`` at the top. The constraint check reads the Liberty files that sign-off read, since sign-off's figures are the reference: the flow platform's cell Liberty (revision 0.1.3), the kit's memories (sign-off's own copy of the 256x64 views is identical to the kit's) and, at the top, the flow's lane views.
+
+**Reserved tracks beside the banks.** The tracks at lane x 138.24 and 631.68 um lie 0.31 um outside the bank columns, and the banks' horizontal Metal4 stripes reach the column edge. The kit's spacing table asks 0.24 um beside metal wider than 0.39 um over a parallel run of 1 um or more, so a wire on either track would break the spacing next to every stripe. The writer closes both tracks beside each stripe, 1,322 um of each track's 1,406 um along the column, and not only the 5.9 um span at the foot of the bank, which was the first of them that the check printed. The check now expects a track closed where a memory's own wide shape comes within half the track's width and that spacing, at the spacing the kit's technology gives for the shape.
+
+Timing views, worst difference a port group over the three corners (view less timer, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, group
+     - R4's views
+     - Written again
+   * - ``pcg_lane`` ``lane_``
+     - -326.0
+     - 0.0
+   * - ``pcg_lane`` resets
+     - -215.7
+     - 0.0
+   * - ``pcg_lane`` ``bist_``
+     - -175.1
+     - 0.0
+   * - ``pcg_lane`` ``desc_``
+     - -164.6
+     - 0.0
+   * - ``pcg_lane`` ``scan_``
+     - -137.2
+     - 0.0
+   * - ``pcg_lane`` ``drain_``
+     - -132.5
+     - 0.0
+   * - ``pcg_lane`` clocks
+     - -85.8
+     - 0.0
+   * - ``nufenen_pcg`` clocks
+     - -905.5
+     - 0.0
+   * - ``nufenen_pcg`` ``spike_``
+     - -317.4
+     - 0.0
+   * - ``nufenen_pcg`` ``drain_``
+     - -314.2
+     - 0.0
+   * - ``nufenen_pcg`` ``scan_``
+     - -241.3
+     - 0.0
+   * - ``nufenen_pcg`` resets
+     - -227.7
+     - 0.0
+   * - ``nufenen_pcg`` ``bist_``
+     - -216.2
+     - 0.0
+   * - ``nufenen_pcg`` ``reg_``
+     - -128.3
+     - 0.0
+
+Constraints, worst slack less sign-off's with sign-off's Liberty (ps), each figure for R4's constraints and then for those written again. ``bist`` gives the same figures as ``func`` at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - func and bist, setup / hold
+     - shift, setup / hold
+   * - ``pcg_lane`` slow
+     - 0.0 → 0.0 / 0.0 → 0.0
+     - 0.0 → 0.0 / 0.0 → 0.0
+   * - ``pcg_lane`` typical
+     - -17.8 → +1.5 / 0.0 → 0.0
+     - -17.8 → +1.5 / 0.0 → 0.0
+   * - ``pcg_lane`` fast
+     - -13.3 → +2.6 / 0.0 → 0.0
+     - -13.3 → +2.6 / 0.0 → 0.0
+   * - ``nufenen_pcg`` slow
+     - +66.7 → 0.0 / 0.0 → 0.0
+     - 0.0 → 0.0 / +58.1 → 0.0
+   * - ``nufenen_pcg`` typical
+     - +56.2 → -3.5 / 0.0 → 0.0
+     - 0.0 → 0.0 / +17.8 → -3.2
+   * - ``nufenen_pcg`` fast
+     - +58.2 → -3.2 / 0.0 → 0.0
+     - 0.0 → 0.0 / +3.8 → -2.9
+
+Abstracts written again: 179 and 305 signal pins with their antenna areas, every layer covered, and the reserved-track check passes at both levels (400 tracks with 364,751.4 um expected open in the lane, 1,744 tracks with 2,720,004.1 um at the top).
+
+Lines from ``make handoff-check`` on the views written again, which ends with exit status 0 after 5 min 20 s and 123 PASS lines:
+
+.. code-block:: text
+
+   PASS  nufenen_pcg slow clocks  worst +0.0 ps at core_clk min_clock_tree_path cell_rise, 8 values (bound 20 ps)
+   PASS  nufenen_pcg slow drain_  worst +0.0 ps at drain_rdata[65] cell_fall at 20.0 fF, 306 values (bound 20 ps)
+   PASS  pcg_lane slow lane_   worst -0.0 ps at lane_id[1] setup_rising rise_constraint, 8 values (bound 20 ps)
+   PASS  pcg_lane reserved tracks        400 tracks, 364751.4 um expected open, 0 obstructed where open
+   PASS  nufenen_pcg func typ setup  worst 1.576 ns, sign-off 1.580 ns, -3.5 ps (tolerance 5 ps)
+
+Still open and not checked:
+
+- With the kit's cell Liberty in place of sign-off's, the constraints written again give worst slacks up to 103 ps below sign-off's. The top's setup at the slow corner is then -0.050 ns in ``func`` and ``bist``, so R4 passes sign-off only with the platform's older cell Liberty.
+- The flow's own lane views carry no derates. The top's constraints derate their delay arcs, but the lane's setup and hold checks enter the top's flow and sign-off without the lane's variation.
+- The views were written with R4's lane constraints. Views written with the current ones differ wherever the lane's input transitions act (the lane's clock tree paths by about 0.14 ns at the slow corner).
+- The bounds were left as they were. The remaining constraint differences (up to 3.5 ps) come from one reference register for all three corners against sign-off's one a corner.

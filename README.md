@@ -68,7 +68,7 @@ The top reads the lane through its abstract and timing views, written from the r
 
 ## Hand-off views
 
-`make handoff` writes, for `pcg_lane` and for `nufenen_pcg`, into `build/handoff/LEVEL/`: the GDS (`LEVEL.gds`), the Verilog netlist without and with supply pins (`LEVEL.v`, `LEVEL_power.v`), the LEF abstract (`LEVEL.lef`: pins on their edges and layers, the reserved Metal4 tracks left open where the block leaves them free, TopMetal2 free, the supply straps as TopMetal1 pins, and the top's keep-out free), Liberty views at the slow, typical and fast corners (`LEVEL_slow.lib` and so on, each written in a session of one corner with the extracted parasitics read), the nominal extraction (`LEVEL.spef`) and the constraints of each mode with every port budget resolved to a number (`LEVEL_func.sdc`, `LEVEL_bist.sdc`, `LEVEL_shift.sdc`). The files of the release run are listed with their sizes in its record. They are built, never committed. The integration notes are in `doc/integration.rst`.
+`make handoff` writes, for `pcg_lane` and for `nufenen_pcg`, into `build/handoff/LEVEL/`: the GDS (`LEVEL.gds`), the Verilog netlist without and with supply pins (`LEVEL.v`, `LEVEL_power.v`), the LEF abstract (`LEVEL.lef`: pins on their edges and layers, the reserved Metal4 tracks left open where the block leaves them free, TopMetal2 free, the supply straps as TopMetal1 pins, and the top's keep-out free), Liberty views at the slow, typical and fast corners (`LEVEL_slow.lib` and so on, each written in a session of one corner with the extracted parasitics read and every arc timed with the constraints' derates), the nominal extraction (`LEVEL.spef`) and the constraints of each mode with every port budget resolved to a number (`LEVEL_func.sdc`, `LEVEL_bist.sdc`, `LEVEL_shift.sdc`). The files of the release run are listed with their sizes in its record. They are built, never committed. The integration notes are in `doc/integration.rst`.
 
 ## Open items
 
@@ -81,4 +81,4 @@ Every sign-off miss stands in `signoff/pending` with its figure and cause, and t
 - The top's ECO stage can put an input's hold buffer at its pin, where it also delays the input's long paths: in R4 a 0.66 ns delay cell on `spike_valid` took the path to `drain_idle` from +0.230 to +0.017 ns (extracted), and the top's sign-off setup of +0.052 ns is that path.
 - Mutant survivors that no port test can see are listed with their reasons in the record "Scan shift and four-state checks". The self-test with a failing memory runs in a planted-fault bench of its own, whose probes reach inside the design, so it counts for mutants but not at a release.
 - The hand-off parasitics are the kit's nominal extraction. Sign-off's slow and fast corners scale its capacitances by 1.12 and 0.88.
-- `make handoff-check` fails on R4's views: the timing views leave out the constraints' derates (up to 0.33 ns optimistic at the slow corner), the top's earliest insertion delay stops at the lane pins, the abstracts have no antenna areas, and with the kit's cell Liberty the views miss sign-off's worst slacks by up to 77 ps, because sign-off reads the flow platform's older revision. The record "Hand-off views read back" has the figures.
+- `make handoff-check` passes on the views written again from R4's databases (with R4's lane constraints): every timing view arc agrees with the timer to 0.0 ps and every worst slack with sign-off's within 3.5 ps. Sign-off reads the flow platform's older cell Liberty, and with the kit's the top's setup at the slow corner is -0.050 ns. The record "Hand-off views read back" has the figures.
