@@ -447,4 +447,3 @@ The hand-off has these further open points:
 - Orientations other than R0 and the chip grid's drop up to the block pins are pending.
 - Sign-off reads the flow platform's cell Liberty (revision 0.1.3), while the timing views and the chip read the kit's (revision 0.1.4). With the kit's, the hand-off constraints give worst slacks up to 103 ps below sign-off's, and the top's setup at the slow corner is -0.050 ns in ``func`` and ``bist``.
 - The flow's own lane views carry no derates, so the lane's setup and hold checks enter the top's flow and sign-off without the lane's on-chip variation. Written with the derates, they would need the top's constraints to leave the lanes underated.
-- R4's hand-off views were written again with R4's lane constraints. The lane's current constraints set input transitions in place of a driving cell, and views written with them move the lane's clock tree paths by about 0.14 ns (slow).

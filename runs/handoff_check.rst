@@ -210,7 +210,7 @@ Not checked
 Views written again from R4's databases
 ---------------------------------------
 
-We traced each finding to its cause, changed the writers (and in two places the checks), and wrote both levels' views again from R4's final databases by the recipe of ``make handoff``, run by hand because make would have rebuilt the databases after the flow's later changes. The lane's constraints have taken input transitions in place of a driving cell since R4, and R4 was closed and signed off without them, so the views were written and read back with R4's lane constraints (commit dca2ca3) in place of the current file. ``make handoff-check`` on these views then passes every check of both levels and ends with exit status 0.
+We traced each finding to its cause, changed the writers (and in two places the checks), and wrote both levels' views again from R4's final databases by the recipe of ``make handoff``, run by hand because make would have rebuilt the databases after the flow's later changes. The lane's constraints took input transitions in place of a driving cell for a while after R4 (record "The lane's margin in flat timing"), so the views were written and read back with R4's lane constraints (commit dca2ca3), which the lane has used again since. ``make handoff-check`` on these views then passes every check of both levels and ends with exit status 0.
 
 **Derates.** ``write_timing_model`` has no option for on-chip variation and times the level as if every derate were 1.0. ``flow/timing_model.tcl`` therefore times every arc of a hand-off view again in its own session, with the constraints' derates, and writes the timer's figure in place of the model's: setup and hold with the input launched at its clock's edge, clock to output at every load of the table, and the earliest and latest clock arrival at the registers. Transitions are not derated and stay as written. Run with the derates at 1.0 (lane, slow corner), the replaced arcs equal the model's to 0.0 ps at every input and clock pin. The views now carry the block's variation, so the chip must set the block instance's cell derate to 1.0, and the top does the same for its lanes when its views are written and read back. The flow's own lane views are still written without derates, because the top's constraints derate their delay arcs.
 
@@ -316,5 +316,4 @@ Still open and not checked:
 
 - With the kit's cell Liberty in place of sign-off's, the constraints written again give worst slacks up to 103 ps below sign-off's. The top's setup at the slow corner is then -0.050 ns in ``func`` and ``bist``, so R4 passes sign-off only with the platform's older cell Liberty.
 - The flow's own lane views carry no derates. The top's constraints derate their delay arcs, but the lane's setup and hold checks enter the top's flow and sign-off without the lane's variation.
-- The views were written with R4's lane constraints. Views written with the current ones differ wherever the lane's input transitions act (the lane's clock tree paths by about 0.14 ns at the slow corner).
 - The bounds were left as they were. The remaining constraint differences (up to 3.5 ps) come from one reference register for all three corners against sign-off's one a corner.
