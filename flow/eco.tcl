@@ -87,7 +87,10 @@ global_route -start_incremental
 # although the tree stage had kept a margin of a fifth on its estimates, and
 # repair_design left it as it was on these parasitics. The driver of each
 # pin over its limit is sized up one step instead.
-if {$slew_misses > 0} {
+# A pin still over its limit after one step is sized again, up to three
+# passes: in trial T20 a buffer driving a lane's scan_en went from buf_1 to
+# buf_2 and still slewed 0.363 ns against the lane view's 0.30 ns.
+for {set pass 0} {$pass < 3 && [sta::max_slew_violation_count] > 0} {incr pass} {
     set sized 0
     sta::redirect_string_begin
     report_check_types -max_slew -violators
@@ -118,8 +121,11 @@ if {$slew_misses > 0} {
         incr sized
     }
     if {$sized == 0} {
-        error "eco: $slew_misses pins over their slew limit, none found in the report"
+        error "eco: [sta::max_slew_violation_count] pins over their slew limit, none found in the report"
     }
+}
+if {[sta::max_slew_violation_count] > 0} {
+    error "eco: [sta::max_slew_violation_count] pins still over their slew limit after three passes"
 }
 if {$hold_misses} {
     repair_hold_at_pins eco $hold_margin $setup_margin

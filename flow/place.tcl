@@ -427,7 +427,14 @@ estimate_parasitics -placement
 set scan_controls [get_ports -quiet {scan_en scan_mode}]
 unset_case_analysis $scan_controls
 buffer_ports
-repair_design -max_wire_length 250
+# The lanes' views limit their pins to 0.30 ns, and routed wires read slower
+# than these estimates (trial T20: two lane pins at 0.306 and 0.363 ns), so
+# the top repairs slews with a fifth of margin.
+if {$level eq "nufenen_pcg"} {
+    repair_design -max_wire_length 250 -slew_margin 20
+} else {
+    repair_design -max_wire_length 250
+}
 set_case_analysis 0 $scan_controls
 puts "place: repair took [expr {[clock seconds] - $start}] s"
 

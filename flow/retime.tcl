@@ -110,6 +110,26 @@ foreach inst [insts_of_master sg13g2_slgcp_1] {
 set moved [retime_south_branches core_clk $strip_top]
 puts "retime: $moved branches moved"
 
+# A moved branch head can leave a register on a net that now runs on to
+# the next leaf: in trial T20 drain_rvalid hung 470 um along such a net and
+# its clock pin slewed 171.6 ps at the typical corner. The pins are read
+# again on a new trial route of the moved tree.
+if {$moved > 0} {
+    global_route -congestion_iterations 30 -allow_congestion
+    estimate_parasitics -global_routing
+    foreach pin [get_pins -hierarchical */CLK] {
+        set name [get_full_name $pin]
+        set net [get_nets -of_objects $pin]
+        set capacitance [$net capacitance $slow_scene max]
+        set slew [get_property $pin slew_max]
+        if {($slew > 0.150 || $capacitance > 0.25e-12) && $name ni $loaded_pins} {
+            lappend loaded_pins $name
+            puts [format "retime: %s on %s after the moves, %.3f pF, %.0f ps" $name [get_full_name $net] \
+                [expr {$capacitance * 1e12}] [expr {$slew * 1e3}]]
+        }
+    }
+}
+
 # HOLD BUFFERS
 # The tree stage's hold buffers were sized against the arrivals before the
 # move. The drain's address registers, 0.6 ns earlier once moved, kept
