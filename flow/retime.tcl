@@ -111,22 +111,36 @@ set moved [retime_south_branches core_clk $strip_top]
 puts "retime: $moved branches moved"
 
 # A moved branch head can leave a register on a net that now runs on to
-# the next leaf: in trial T20 drain_rvalid hung 470 um along such a net and
-# its clock pin slewed 171.6 ps at the typical corner. The pins are read
-# again on a new trial route of the moved tree.
-if {$moved > 0} {
-    global_route -congestion_iterations 30 -allow_congestion
-    estimate_parasitics -global_routing
-    foreach pin [get_pins -hierarchical */CLK] {
-        set name [get_full_name $pin]
-        set net [get_nets -of_objects $pin]
-        set capacitance [$net capacitance $slow_scene max]
-        set slew [get_property $pin slew_max]
-        if {($slew > 0.150 || $capacitance > 0.25e-12) && $name ni $loaded_pins} {
-            lappend loaded_pins $name
-            puts [format "retime: %s on %s after the moves, %.3f pF, %.0f ps" $name [get_full_name $net] \
-                [expr {$capacitance * 1e12}] [expr {$slew * 1e3}]]
+# the next leaf, and the trial route reads such a pin too fast: in trial T20
+# drain_rvalid hung 470 um along such a net, and in run R5 600 um from its
+# driver, where it slewed 178.9 ps at the typical corner at sign-off
+# (limit 150 ps) but under 150 ps on the trial route at the slow corner.
+# After the moves, every register clock pin in the south strip on a net
+# that also feeds a buffer of the tree, and more than 300 um from the net's
+# driver, is buffered below as well. The band's trunks are left as the tree
+# builder made them.
+foreach pin [get_pins -hierarchical */CLK] {
+    set name [get_full_name $pin]
+    if {$name in $loaded_pins} {
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+        continue
+    }
+    set tree 0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[string match sg13g2_buf_* [get_property [get_cells -of_objects $load] ref_name]]} {
+            set tree 1
         }
+    }
+    lassign [inst_xy [get_cells -of_objects $pin]] x y
+    lassign [inst_xy [get_cells -of_objects $driver]] driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$tree && $y < $strip_top && $distance > 300.0} {
+        lappend loaded_pins $name
+        puts [format "retime: %s on the trunk net %s, %.0f um from its driver" $name [get_full_name $net] $distance]
     }
 }
 
