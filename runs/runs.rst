@@ -616,6 +616,36 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - not routed
      - 142,349
+   * - T18
+     - ``pcg_lane``
+     - trial: synthesis to global route
+     - lane inputs at 0.30 ns and the clock at 0.40 ns in place of the driving cell, commit a8ad890, 8 threads
+     - -0.053 (tree stage)
+     - -0.139 (tree stage)
+     - +0.031 (tree stage)
+     - 12 gcells over, below the north pins (stopped)
+     - not routed
+     - not measured
+   * - T19
+     - ``pcg_lane``
+     - trial: synthesis to the route stage's repair
+     - as T18 with the 40 um strip below the north pins held to half density
+     - -0.245 (tree stage)
+     - -1.119 (tree stage)
+     - +0.031 (tree stage)
+     - 0; route stage's setup repair ended in a segmentation fault
+     - not routed
+     - not measured
+   * - T20
+     - ``pcg_lane``
+     - trial: GDS, ECO stage, full sign-off
+     - flow of commit bb5fc29 (R4's lane constraints, hold delay cells at the pins, antenna stop) from an empty build folder, 8 threads
+     - -0.075 (ECO stage, extracted, pin swaps); +0.113 (sign-off)
+     - -0.079 (ECO stage, extracted)
+     - +0.022 (ECO stage, extracted, fast); +0.055 (sign-off)
+     - 0
+     - sign-off DRC clean
+     - 409,565 (sign-off)
 
 Synthesis S2 (``synth -noabc``, Q = 6) gives the cell counts: lane 16,612 without buffers and ties (19,404 with its 2,791 tie cells), top 2,638 (3,823). Hold at placement is with ideal clocks and is not judged before the clock tree.
 
