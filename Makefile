@@ -228,7 +228,10 @@ signoff: signoff-lane signoff-top
 signoff-lane: build/pcg_lane/9_final.gds build/pcg_lane/pcg_lane.lef build/handoff/pcg_lane/done
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/pcg_lane.toml --out build/signoff/pcg_lane
 
-signoff-top: build/nufenen_pcg/9_final.gds build/handoff/nufenen_pcg/done
+# The top's LVS and levels checks take the lane as clean only once the lane's
+# own sign-off has judged its GDS, so the top's sign-off waits for it (in R6
+# it started 4 minutes before the lane's ended, and failed both).
+signoff-top: build/nufenen_pcg/9_final.gds build/handoff/nufenen_pcg/done | signoff-lane
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/nufenen_pcg.toml --out build/signoff/nufenen_pcg
 
 checks: xstate scan-shift rules flat-timing insertion-delay

@@ -646,6 +646,26 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - sign-off DRC clean
      - 409,565 (sign-off)
+   * - R5
+     - ``pcg_lane``
+     - release attempt: GDS, ECO stage, full sign-off with ``--record``
+     - flow of commit 2629619 from an empty build folder, 8 threads
+     - +0.062 (ECO stage, extracted); +0.165 (sign-off)
+     - 0
+     - +0.020 (ECO stage, extracted, fast); +0.051 (sign-off)
+     - 0
+     - sign-off DRC clean
+     - 409,574 (sign-off)
+   * - R5
+     - ``nufenen_pcg``
+     - release attempt: GDS, ECO stage, full sign-off with ``--record``
+     - flow of commit 2629619 on the lane of R5; sign-off FAIL on one register clock pin's slew (``drain_rvalid``, 178.9 ps at the typical corner, limit 150)
+     - +0.170 (ECO stage, extracted); +0.259 (sign-off)
+     - 0
+     - +0.068 (ECO stage, extracted, fast); +0.094 (sign-off)
+     - 0
+     - sign-off DRC clean
+     - 183,349 (sign-off)
 
 Synthesis S2 (``synth -noabc``, Q = 6) gives the cell counts: lane 16,612 without buffers and ties (19,404 with its 2,791 tie cells), top 2,638 (3,823). Hold at placement is with ideal clocks and is not judged before the clock tree.
 

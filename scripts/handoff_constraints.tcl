@@ -80,6 +80,30 @@ foreach line [split [read $file] \n] {
 close $file
 result [expr {[llength $complaints] == 0}] log "[llength $complaints] warnings or errors in $log[expr {[llength $complaints] ? ", first: [lindex $complaints 0]" : ""}]"
 
+# REFERENCE SHIFT
+# The hand-off constraints give each clock's budgets against one register,
+# the one nearest the mean arrival over all three corners, while sign-off
+# takes the register nearest the mean at each corner on its own. An I/O
+# path's slack can therefore move by the distance between the two registers'
+# arrivals at this corner, and the tolerance is widened by that much.
+source /opt/signoff/sdc.tcl
+set file [open $sdc]
+set sdc_text [read $file]
+close $file
+set references {}
+foreach {match clock pin} [regexp -all -inline {\-clock \[get_clocks \{(\w+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $sdc_text] {
+    dict set references $clock $pin
+}
+set shift 0.0
+dict for {clock pin} $references {
+    set corner_pin [lindex [at_mean_arrival $clock] 3]
+    set distance [expr {abs([get_property [get_pins $pin] arrival_max_rise] - [get_property $corner_pin arrival_max_rise]) * 1000.0}]
+    puts [format "      %s %s %s reference %s, %s's own at %s, %.1f ps apart" $level $mode $corner $pin $corner \
+        [get_full_name $corner_pin] $distance]
+    set shift [expr {max($shift, $distance)}]
+}
+set tolerance [expr {$tolerance + $shift}]
+
 # AGAINST SIGN-OFF
 set report [need build/signoff/$level/report.json]
 set file [open $report]
@@ -96,7 +120,7 @@ foreach {side slack} [list setup $setup hold $hold] {
         continue
     }
     set difference [expr {($slack * 1e9 - $signoff) * 1000.0}]
-    result [expr {abs($difference) <= $tolerance}] $side [format "worst %.3f ns, sign-off %.3f ns, %+.1f ps (tolerance %.0f ps)" \
+    result [expr {abs($difference) <= $tolerance}] $side [format "worst %.3f ns, sign-off %.3f ns, %+.1f ps (tolerance %.1f ps)" \
         [expr {$slack * 1e9}] $signoff $difference $tolerance]
 }
 exit $failed
