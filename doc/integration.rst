@@ -438,7 +438,7 @@ Open items
 
 The sign-off misses stand in the pending list with their figures. The project's own checks stand there under keys without a colon.
 
-The list is empty after R4.
+The list is empty after R6.
 
 The hand-off has these further open points:
 

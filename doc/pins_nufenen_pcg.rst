@@ -1,6 +1,6 @@
-.. Written by scripts/pin_table.py --run R4 from the hand-off abstract and func constraints of R4. Edit the script, not this file.
+.. Written by scripts/pin_table.py --run R6 from the hand-off abstract and func constraints of R6. Edit the script, not this file.
 
-Positions are pin centres in the hand-off abstract of R4.
+Positions are pin centres in the hand-off abstract of R6.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ Positions are pin centres in the hand-off abstract of R4.
      - 20
    * - Self-test
      - ``bist_start`` in, ``bist_done``, ``bist_fail`` out
-     - south, Metal2, x 1,673.28 to 1,676.16
+     - south, Metal2, x 837.60 to 853.92
      - ``core_clk``
      - 3.75 / 0.0
      - 3.75 / 0.0
