@@ -50,6 +50,62 @@ proc register_clock_pins {clock_port} {
     return $registers
 }
 
+# The sinks below a clock buffer: the input pins of every cell that is not
+# a buffer, through the buffers of the branch.
+proc branch_sinks {inst} {
+    set sinks {}
+    set queue [list $inst]
+    while {[llength $queue] > 0} {
+        set buffer [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$buffer getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                if {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+                    lappend queue [$load getInst]
+                } else {
+                    lappend sinks $load
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+# A buffer left driving nothing goes, and so on up the tree.
+proc drop_unloaded_buffers {net} {
+    while {[llength [lsearch -all -inline -not -exact [lmap t [$net getITerms] {$t isInputSignal}] 0]] == 0} {
+        set driver NULL
+        foreach t [$net getITerms] {
+            if {[$t isOutputSignal]} {
+                set driver [$t getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            break
+        }
+        set next NULL
+        foreach t [$driver getITerms] {
+            if {[$t isInputSignal]} {
+                set next [$t getNet]
+            }
+            $t disconnect
+        }
+        puts "retime: [$driver getName] removed, since it drove nothing"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        if {$next eq "NULL"} {
+            break
+        }
+        set net $next
+    }
+}
+
 proc retime_south_branches {clock_port strip_top} {
     set tree [clock_tree_nets $clock_port]
     set tree_names {}
@@ -124,34 +180,28 @@ proc retime_south_branches {clock_port strip_top} {
         }
         set head_input [get_pins -of_objects $head -filter "direction == input"]
         set old_net [sta::sta_to_db_net [get_nets -of_objects $head_input]]
+        # Only the south strip's sinks are late. A sink of the branch above
+        # the strip keeps its arrival: it moves to the net that fed the head.
+        # In run R8 the register of drain_idle, beside the band on the east
+        # edge, hung on a moved branch and came 0.82 ns ahead of the mean
+        # register (port skew limit 0.5 ns).
+        set kept 0
+        foreach sink [branch_sinks [sta::sta_to_db_inst $head]] {
+            set box [[$sink getInst] getBBox]
+            if {[microns [expr {([$box yMin] + [$box yMax]) / 2}]] >= $strip_top} {
+                set left [$sink getNet]
+                $sink disconnect
+                $sink connect $old_net
+                drop_unloaded_buffers $left
+                puts "retime: [[$sink getInst] getName]/[[$sink getMTerm] getName] above the strip stays on [$old_net getName]"
+                incr kept
+            }
+        }
         set iterm [sta::sta_to_db_pin $head_input]
         $iterm disconnect
         $iterm connect [sta::sta_to_db_net $best]
-        # A buffer left driving nothing goes, and so on up the tree.
-        while {[llength [lsearch -all -inline -not -exact [lmap t [$old_net getITerms] {$t isInputSignal}] 0]] == 0} {
-            set driver NULL
-            foreach t [$old_net getITerms] {
-                if {[$t isOutputSignal]} {
-                    set driver [$t getInst]
-                }
-            }
-            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-                break
-            }
-            set next NULL
-            foreach t [$driver getITerms] {
-                if {[$t isInputSignal]} {
-                    set next [$t getNet]
-                }
-                $t disconnect
-            }
-            puts "retime: [$driver getName] removed, since it drove nothing"
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $old_net
-            if {$next eq "NULL"} {
-                break
-            }
-            set old_net $next
+        if {$kept == 0} {
+            drop_unloaded_buffers $old_net
         }
         incr moved
         lappend moved_heads [get_full_name $head]
