@@ -438,7 +438,7 @@ Open items
 
 The sign-off misses stand in the pending list with their figures. The project's own checks stand there under keys without a colon.
 
-The list is empty after R6.
+After R8 the list holds two rows. One is ``nufenen_pcg:clocks``: in R8, the second clean build of commit 9efbffa, the core clock reached ``drain_idle``'s register 0.824 ns ahead of the top's mean register at the slow corner (limit 0.5 ns), after the retime stage moved a late south strip branch that also clocked it. R7, the first build of that commit, passed. The stage now keeps such registers at their arrival. The other is ``flat_timing``: R8 missed flat timing by 0.029 ns at the slow corner on ``u_drain.lanes_open`` to ``drain_ready``. Until two clean builds of one commit pass, the hand-off is release 1.0's, and views built from main are not signed off.
 
 The hand-off has these further open points:
 

@@ -6,26 +6,26 @@ Nufenen-PCG is the procedural connectivity generator of a neuromorphic chip, in 
 
 The closing run R4 built both levels from an empty build folder at commit dca2ca3 with one `make -j 2 signoff`, and both gave SIGNOFF PASS. A second clean build of the same flow did not repeat it (the top failed its antenna check), so the flow was changed at the causes: the lane abstract that the top is built against now blocks every layer to the outline's edge, the route and ECO stages stop on an antenna violation, hold repair puts a delay cell beside each pin that misses instead of on the driver's net, the self-test pins stand at the foot of one channel with their flags' own gates beside their registers, the ECO stage repairs setup by sizing only, the lane's timing views limit every input to 0.30 ns, and the hand-off views are timed with the constraints' derates and read back by `make handoff-check` (records in `runs/`).
 
-R6 built that flow at commit ee00c1e from an empty build folder (record "Release 1.1 candidate: runs R5 and R6"). The lane gives SIGNOFF PASS with setup +0.157 ns and hold +0.055 ns. The top's first sign-off started before the lane's had ended and failed its LVS and levels checks for want of the lane's verdict, and run again on the same build it gives SIGNOFF PASS with setup +0.232 ns and hold +0.097 ns. `signoff run --release` passes at both levels, and so do every project check (flat timing setup +0.057 ns and hold +0.018 ns in all six runs, rule check 0, scan shift 24 of 24 chains, four-state check, insertion delay) and `make handoff-check`. `make signoff` now runs the top's sign-off after the lane's. `signoff/pending` is empty.
+R7 and R8 built that flow at one commit, 9efbffa, each from an empty build folder with one `make -j 2 signoff`, one after the other (record "Release 1.1: clean builds R5 to R8"). R7 passed everything: the lane gives SIGNOFF PASS with setup +0.165 ns and hold +0.051 ns, the top SIGNOFF PASS with setup +0.293 ns and hold +0.089 ns, `signoff run --release` passes at both levels, and so do every project check (flat timing setup +0.062 ns and hold +0.020 ns in all six runs, rule check 0, scan shift 24 of 24 chains, four-state check, insertion delay) and `make handoff-check`. R8's lane passed too (+0.134 / +0.054 ns), but its top FAILED sign-off on port skew: the retime stage moved a late south strip clock branch that also clocked `drain_idle`'s register, 1.4 mm above the strip, which then came 0.824 ns ahead of the mean register (limit 0.5 ns). The two builds differ because the detailed router does not repeat, and the top is built against each lane's own views. The retime stage now keeps every sink above the strip at its arrival when it moves a branch (flow/clock_arrivals.tcl). In trial T21, on R8's databases, that removed `drain_idle`'s miss, but eight of the south strip's own port registers then came up to 0.535 ns ahead of the mean, since a moved branch is set by its latest register: the fix is not complete. R8 also missed flat timing by 0.029 ns on `u_drain.lanes_open` to `drain_ready` (sign-off, on its older cell library, read +0.041 ns there), a path the top's route stage has left thin in every build. Both misses stand in `signoff/pending`.
 
-Release 1.0 is the commit tagged `v1.0`, built by the release run R1 at the flow of commit 340f3f6 (record "Release 1.0"). Release 1.1 is not made yet: it needs two clean builds of one commit, each passing with a single `make -j 2 signoff`, and R6 was not such a build.
+Release 1.0 is the commit tagged `v1.0`, built by the release run R1 at the flow of commit 340f3f6 (record "Release 1.0"). **Release 1.1 is not made and not signed off**: it needs two clean builds of one commit that both pass, and of R7 and R8 only R7 did.
 
 ## Targets
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup and hold, lane, sign-off, every mode | met, slow and fast corners, 5% OCV | setup +0.157 ns, hold +0.055 ns | R6 | ee00c1e |
-| Setup and hold, top, sign-off, every mode | met, slow and fast corners, 5% OCV | setup +0.232 ns, hold +0.097 ns | R6 | ee00c1e |
-| Setup and hold across the hierarchy (project script) | met | setup +0.057 ns (slow corner), hold +0.018 ns (fast corner), all six mode and corner runs | R6 | ee00c1e |
+| Setup and hold, lane, sign-off, every mode | met, slow and fast corners, 5% OCV | setup +0.165 ns, hold +0.051 ns (R8: +0.134, +0.054 ns) | R7 | 9efbffa |
+| Setup and hold, top, sign-off, every mode | met, slow and fast corners, 5% OCV | setup +0.293 ns, hold +0.089 ns (R8: +0.041, +0.088 ns) | R7 | 9efbffa |
+| Setup and hold across the hierarchy (project script) | met | setup +0.062 ns (slow corner), hold +0.020 ns (fast corner), all six mode and corner runs; **R8 setup -0.029 ns, missed** | R7, R8 | 9efbffa |
 | Sustained rate | 3,800 synapses per 1,000 cycles | 3,967 | bench `workload`, R4 | dca2ca3 |
 | Spike accepted to first accumulator write | 24 cycles | 22 | bench `latency`, R4 | dca2ca3 |
 | Lane starting utilization | 47% | 47.2% | F4 | 154a8ad |
 | Plain channels between lanes | 60 um at most | 59.52 um | R4 | dca2ca3 |
-| Clock insertion delay from the block pin | 5.1 ns at most | 0.82 to 3.69 ns over 10,912 register clock pins, lanes included (slow corner) | R6 | ee00c1e |
-| Port skew, `core_clk` | 0.5 ns at most | lane 0.154 ns, top 0.354 ns | R6 | ee00c1e |
-| Register clock slew | 150 ps at most | lane 100.2 ps, top 117.1 ps (typical corner) | R6 | ee00c1e |
-| Static IR drop | 2.5% per rail (1.5% lane, 1.0% top) | lane 0.160%, top 0.466% | R6 | ee00c1e |
-| Rule check (three manufacturability rules) | zero violations | 0 at both levels (417 and 214 clock trunk nets) | R6 | ee00c1e |
+| Clock insertion delay from the block pin | 5.1 ns at most | 0.83 to 3.72 ns over 10,912 register clock pins, lanes included (slow corner) | R7 | 9efbffa |
+| Port skew, `core_clk` | 0.5 ns at most | lane 0.153 ns, top 0.366 ns; **R8 top 0.824 ns, missed** | R7, R8 | 9efbffa |
+| Register clock slew | 150 ps at most | lane 90.1 ps, top 143.1 ps (typical corner; R8 top 67.6 ps) | R7 | 9efbffa |
+| Static IR drop | 2.5% per rail (1.5% lane, 1.0% top) | lane 0.161%, top 0.467% | R7 | 9efbffa |
+| Rule check (three manufacturability rules) | zero violations | 0 at both levels (417 and 209 clock trunk nets) | R7 | 9efbffa |
 | Cells | estimates 16,000 a lane, 14,000 top, 78,000 in all | lane 18,777, top 2,652 (without buffers and ties, Q = 6); 77,760 over both levels, the four lanes counted | R4 | dca2ca3 |
 The cell counts come from `build/LEVEL/1_synth_stat.txt`. The queue depth Q = 6 was set from the first synthesis, as the depth within 4 to 16 nearest 16,000 lane cells (Q = 5 gave 15,295, Q = 8 gave 18,361). The lane has grown since, by shorter timing paths and by one accumulate datapath per pair of banks, and Q was left at 6. The top holds only the tables' logic, the register port, the fetch and the self-test controller, so it comes out far below its estimate. Nothing was added to reach either count.
 
@@ -55,7 +55,7 @@ The test command is `make ci`. It runs `signoff run --only lock,design,bench,cov
 | `make build/LEVEL/6_cts.odb` and so on | clock tree, the top's south strip clock branches (`6_retime.odb`), global route, detailed route, the ECO stage on the extracted parasitics (`8_eco.odb`) and the final database of a level |
 | `make gds` | GDS of both levels |
 | `make handoff` | GDS, netlists, LEF, Liberty for each corner, parasitics and the constraints of each mode for both levels, in `build/handoff/` |
-| `make signoff` | every level to GDS and its hand-off views, `signoff run` at both levels, then `make checks` (outside CI). With `-j 2` the lane's sign-off runs beside the top's build, and `SIGNOFF_ARGS=--record` enters the figures in `runs/signoff.csv`. The release run R1, the closing runs R2 and R4 and the candidates R5 and R6 used `make -j 2 signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record`; R4 took 1 h 08 min from an empty build folder. The top's sign-off waits for the lane's, whose verdict its LVS and levels checks read. |
+| `make signoff` | every level to GDS and its hand-off views, `signoff run` at both levels, then `make checks` (outside CI). With `-j 2` the lane's sign-off runs beside the top's build, and `SIGNOFF_ARGS=--record` enters the figures in `runs/signoff.csv`. The release run R1, the closing runs R2 and R4 and the builds R5 to R8 used `make -j 2 signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record`; R4 took 1 h 08 min from an empty build folder. The top's sign-off waits for the lane's, whose verdict its LVS and levels checks read. |
 | `make handoff-check` | the hand-off views read back in fresh sessions against the levels they were written from: every timing view arc against the timer, each abstract against its final database, each mode's constraints against sign-off's worst slacks (outside CI, rebuilds nothing; record "Hand-off views read back") |
 | `make checks` | four-state reset simulation, scan shift through every chain, the rule check on each routed database, timing across the hierarchy and the clock insertion delay |
 | `make pictures` | placed and routed layout pictures |
@@ -72,15 +72,15 @@ The top reads the lane through its abstract and timing views, written from the r
 
 ## Open items
 
-Every sign-off miss stands in `signoff/pending` with its figure and cause, and the project's own checks that miss stand there under keys without a colon. After R6 the list is empty. The points below are weaknesses and limits of what was checked.
+Every sign-off miss stands in `signoff/pending` with its figure and cause, and the project's own checks that miss stand there under keys without a colon. After R8 it holds two rows: R8's top port skew (`nufenen_pcg:clocks`) and R8's flat timing (`flat_timing`). The points below are weaknesses and limits of what was checked.
 
 - The top's ECO stage repairs the input paths' hold against an outside 0.12 ns before the top's mean register, and the reset pins' hold at their synchronizers, through a variable that only that stage sets in the constraints (`input_hold_lead`). Its setup repair sizes cells only: buffering stops on a routed database (RSZ-0074), and pin swaps did not survive the patch's route (T20).
 - The self-test flags' paths are now set by the floorplan and the place stage (record "Self-test flags: paths set by the floorplan"), +0.754 to +1.037 ns at the route stage over three perturbed trials. The ECO stage's padding failure of R3 (DPL-0033) has not come back in T20, R5 or R6, but nothing shows that it cannot.
 - The detailed router does not repeat exactly at a fixed thread count here: the lane's route of the first closing attempt diverged from F8's at the same placement, and left -0.067 ns against +0.017 ns, which the ECO stage then repaired (record "Closing run R2"). R2 and R4 then gave the same lane, figure for figure.
 - The top's DRC leaves out the kit's extra rules (`decks.extra_rules = false` in `signoff/nufenen_pcg.toml`), as a release of over 10,000 cells does. Over the top's flat layout two of their decks ran for more than 1 h 45 min without ending. The lane's own sign-off runs them in full on the GDS that the top places four times.
-- Hold is repaired with one delay cell beside each pin that misses (record "Hold repair at the pin"), so no hold cell slows a shared net, at the cost of more cells: 959 at the top in R6. The top's route stage keeps little setup margin on its global routes (+0.006 ns in R5, +0.082 ns in R6, against the 0.2 ns it aims for), which the extracted routes then exceeded (+0.170 and +0.199 ns after the ECO stage).
+- Hold is repaired with one delay cell beside each pin that misses (record "Hold repair at the pin"), so no hold cell slows a shared net, at the cost of more cells: 959 at the top in R6, 1,135 in R7. The top's route stage keeps little setup margin on its global routes (+0.006 ns in R5, +0.082 ns in R6, +0.005 ns in R7 and -0.051 ns in R8, against the 0.2 ns it aims for). The extracted routes after the ECO stage gave +0.170, +0.199 and +0.204 ns in R5 to R7, and -0.029 ns in R8, on `u_drain.lanes_open` to `drain_ready`, where R8 missed flat timing.
 - Mutant survivors that no port test can see are listed with their reasons in the record "Scan shift and four-state checks". The self-test with a failing memory runs in a planted-fault bench of its own, whose probes reach inside the design, so it counts for mutants but not at a release.
 - The hand-off parasitics are the kit's nominal extraction. Sign-off's slow and fast corners scale its capacitances by 1.12 and 0.88.
-- `make handoff-check` passes on R6's views. Sign-off reads the flow platform's copy of the cell Liberty (revision 0.1.3) while the flow, flat timing and the views use the kit's (0.1.4), which is 4 to 8 ps slower a gate, so sign-off's setup figures are the more optimistic ones (record "The lane's margin in flat timing"). Flat timing, on the kit's library, passes.
-- The top's port skew rose from 0.184 ns (R4) to 0.354 ns in R6 (limit 0.5 ns), and its register clock slew from 64.5 to 117.1 ps. Neither is traced.
+- `make handoff-check` passes on R6's and R7's views. Sign-off reads the flow platform's copy of the cell Liberty (revision 0.1.3) while the flow, flat timing and the views use the kit's (0.1.4), which is 4 to 8 ps slower a gate, so sign-off's setup figures are the more optimistic ones (record "The lane's margin in flat timing"). Flat timing, on the kit's library, passes.
+- The top's port skew and register clock slew move from build to build: port skew 0.184 ns in R4, 0.354 in R6, 0.366 in R7 and 0.824 in R8 (limit 0.5 ns, the R8 miss above); clock slew 64.5, 117.1, 143.1 and 67.6 ps (limit 150 ps). Each clean build meets a different clock tree at the top, since the detailed router does not repeat at the lane and the top is built against the lane's views. Only R8's skew is traced (to the retime stage's branch moves); R7's slew, 7 ps inside its limit, is not.
 - The clean rebuild's antenna fault came from the lane abstract's open edge, now closed. Why three rounds of diodes left its ratio unchanged was not found; the route and ECO stages now stop on such a net instead of going on.
