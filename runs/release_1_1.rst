@@ -151,7 +151,7 @@ T21 took a copy of R8's build folder and ran the top again from the retime stage
      - SIGNOFF FAIL (clocks)
      - SIGNOFF FAIL: clocks open on the pending list; record failed, since setup +0.026 ns lies more than 0.15 ns from the recorded +0.232 ns
 
-The fix removed ``drain_idle``'s miss, but the south strip's own port registers then came up to 0.535 ns ahead of the mean. At the route stage both R8 and T21 read the strip from 2.98 to 3.64 ns against a mean of 3.37 ns, so the earliest strip registers already stood 0.39 ns ahead before detailed routing, and extraction widened that. A moved branch is set by its latest register, so the other registers on it come early by the difference. The stage should bound each move by the branch's earliest register, and that is not done yet. T21 is not a release run.
+The fix removed ``drain_idle``'s miss, but the south strip's own port registers then came up to 0.535 ns ahead of the mean. At the route stage both R8 and T21 read the strip from 2.98 to 3.64 ns against a mean of 3.37 ns, so the earliest strip registers already stood 0.39 ns ahead before detailed routing, and extraction widened that. ``lane_drain_addr[6]`` hangs on ``clknet_leaf_60_core_clk_regs`` itself, the leaf whose head was moved, through ``wire7878`` and ``max_length7877`` (a timing run on T21's final database and extracted parasitics). The retime stage read that leaf's latest register at 4.125 ns and moved its head 0.756 ns earlier, which should have left it near 3.37 ns; sign-off reads 2.698 ns. So the retime stage's arrivals for this branch, taken on its own trial global route, were about 0.67 ns later than the extracted ones, and the move took the leaf too far. A bound on the move by the branch's earliest register, tried afterwards at the retime stage, did not bind, since at that stage the leaf's registers all read late. The fault lies in the arrivals that the retime stage judges by, and that is not fixed yet. T21 is not a release run.
 
 
 Hand-off files of R7
@@ -319,6 +319,6 @@ Hand-off files of R6
 What is left for the release
 ----------------------------
 
-- The top's clock balance at the south strip. The retime stage moves a late branch by its latest register; it now keeps sinks above the strip where they were (after R8), but it should also bound each move by the branch's earliest register (T21: 0.535 ns at ``lane_drain_addr[6]``). Port skew at the top was 0.354, 0.366, 0.824 and 0.535 ns in R6, R7, R8 and T21 against 0.5 ns.
+- The top's clock balance at the south strip. The retime stage now keeps sinks above the strip where they were (after R8), but its arrivals, from its own trial global route, read the moved leaf of T21 about 0.67 ns later than extraction did, so the move left ``lane_drain_addr[6]`` 0.535 ns ahead of the mean. Port skew at the top was 0.354, 0.366, 0.824 and 0.535 ns in R6, R7, R8 and T21 against 0.5 ns.
 - ``u_drain.lanes_open`` to ``drain_ready``: the top's route stage leaves it thin in every build (+0.006, +0.082, +0.005 and -0.051 ns at the route stage of R5 to R8), and R8 and T21 ended the ECO stage below zero on it (-0.029 and -0.045 ns on the kit's library; flat timing in R8 -0.029 ns). Its buffer tree runs from the south strip up the lane row to the band and down again; a split of that tree was tried once at placement and not kept.
 - Then two clean builds of one commit, each with one ``make -j 2 signoff`` and then ``make handoff-check`` and ``signoff run --release`` at both levels.

@@ -6,7 +6,7 @@ Nufenen-PCG is the procedural connectivity generator of a neuromorphic chip, in 
 
 The closing run R4 built both levels from an empty build folder at commit dca2ca3 with one `make -j 2 signoff`, and both gave SIGNOFF PASS. A second clean build of the same flow did not repeat it (the top failed its antenna check), so the flow was changed at the causes: the lane abstract that the top is built against now blocks every layer to the outline's edge, the route and ECO stages stop on an antenna violation, hold repair puts a delay cell beside each pin that misses instead of on the driver's net, the self-test pins stand at the foot of one channel with their flags' own gates beside their registers, the ECO stage repairs setup by sizing only, the lane's timing views limit every input to 0.30 ns, and the hand-off views are timed with the constraints' derates and read back by `make handoff-check` (records in `runs/`).
 
-R7 and R8 built that flow at one commit, 9efbffa, each from an empty build folder with one `make -j 2 signoff`, one after the other (record "Release 1.1: clean builds R5 to R8"). R7 passed everything: the lane gives SIGNOFF PASS with setup +0.165 ns and hold +0.051 ns, the top SIGNOFF PASS with setup +0.293 ns and hold +0.089 ns, `signoff run --release` passes at both levels, and so do every project check (flat timing setup +0.062 ns and hold +0.020 ns in all six runs, rule check 0, scan shift 24 of 24 chains, four-state check, insertion delay) and `make handoff-check`. R8's lane passed too (+0.134 / +0.054 ns), but its top FAILED sign-off on port skew: the retime stage moved a late south strip clock branch that also clocked `drain_idle`'s register, 1.4 mm above the strip, which then came 0.824 ns ahead of the mean register (limit 0.5 ns). The two builds differ because the detailed router does not repeat, and the top is built against each lane's own views. The retime stage now keeps every sink above the strip at its arrival when it moves a branch (flow/clock_arrivals.tcl). In trial T21, on R8's databases, that removed `drain_idle`'s miss, but eight of the south strip's own port registers then came up to 0.535 ns ahead of the mean, since a moved branch is set by its latest register: the fix is not complete. R8 also missed flat timing by 0.029 ns on `u_drain.lanes_open` to `drain_ready` (sign-off, on its older cell library, read +0.041 ns there), a path the top's route stage has left thin in every build. Both misses stand in `signoff/pending`.
+R7 and R8 built that flow at one commit, 9efbffa, each from an empty build folder with one `make -j 2 signoff`, one after the other (record "Release 1.1: clean builds R5 to R8"). R7 passed everything: the lane gives SIGNOFF PASS with setup +0.165 ns and hold +0.051 ns, the top SIGNOFF PASS with setup +0.293 ns and hold +0.089 ns, `signoff run --release` passes at both levels, and so do every project check (flat timing setup +0.062 ns and hold +0.020 ns in all six runs, rule check 0, scan shift 24 of 24 chains, four-state check, insertion delay) and `make handoff-check`. R8's lane passed too (+0.134 / +0.054 ns), but its top FAILED sign-off on port skew: the retime stage moved a late south strip clock branch that also clocked `drain_idle`'s register, 1.4 mm above the strip, which then came 0.824 ns ahead of the mean register (limit 0.5 ns). The two builds differ because the detailed router does not repeat, and the top is built against each lane's own views. The retime stage now keeps every sink above the strip at its arrival when it moves a branch (flow/clock_arrivals.tcl). In trial T21, on R8's databases, that removed `drain_idle`'s miss, but eight of the south strip's own port registers then came up to 0.535 ns ahead of the mean: the moved leaf's arrivals, read on the retime stage's trial global route, were about 0.67 ns later than extracted, so the move went too far. That is not fixed yet. R8 also missed flat timing by 0.029 ns on `u_drain.lanes_open` to `drain_ready` (sign-off, on its older cell library, read +0.041 ns there), a path the top's route stage has left thin in every build. Both misses stand in `signoff/pending`.
 
 Release 1.0 is the commit tagged `v1.0`, built by the release run R1 at the flow of commit 340f3f6 (record "Release 1.0"). **Release 1.1 is not made and not signed off**: it needs two clean builds of one commit that both pass, and of R7 and R8 only R7 did.
 
