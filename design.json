@@ -73,6 +73,7 @@
       "+test=race",
       "+test=bist",
       "+test=core_reset",
+      "+test=reset_request",
       "+test=mgmt_reset",
       "+test=regmap",
       "+test=random +seed=1",

@@ -80,8 +80,8 @@ The plan was reviewed before design work by reading the requirements and the pla
    * - S2
      - serious
      - The manager raises ``reg_req`` while only the core domain is in reset. After the release the core side waits for the request to fall and the manager waits for the acknowledge, so both hang. With a request synchronizer that resets to 0, a write cut by the reset with ``reg_req`` still high is first seen as low, then as a new rising request, and is executed although it should end with an error.
-     - After a core reset the core side waits until its synchronizer holds a sample of ``reg_req`` taken after the release. A request that is then high, whenever it rose, is answered with ``reg_ack`` and ``reg_error`` and not executed, and the core side waits for it to fall.
-     - ``core_reset``
+     - After a core reset the core side first decides on the request sampled at the sixth ``core_clk`` edge after the pin, late enough to hold every ``reg_req`` that rose before the pin, for a ``mgmt_clk`` period of up to 25 ns. A request that is then high, whenever it rose, is answered with ``reg_ack`` and ``reg_error`` and not executed, and the core side waits for it to fall.
+     - ``core_reset``, ``reset_request``
    * - D1
      - serious
      - The top's drain input register sits at the east edge, 2,534 um from lane 0's east side, and the drained word of lane 0 starts in a strip up to 690 um west of the column. Both the request and the returned word then cross the die in one cycle each, with no spare edge, and the east-edge registers are clocked 4.7 mm from the clock pin.

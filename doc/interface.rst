@@ -30,7 +30,7 @@ Ports of ``nufenen_pcg``
      - in
      - 1
      -
-     - Management clock, 20 ns, asynchronous to ``core_clk``
+     - Management clock, 20 ns, asynchronous to ``core_clk``. Its period may reach 25 ns, never more
    * - ``mgmt_rst_n``
      - in
      - 1
@@ -455,7 +455,7 @@ After the release the lanes clear all 1,024 words of their accumulators, which t
 
 A core reset makes both tables invalid, because a reset that falls near a clock edge can disturb a table write or read that is in progress. ``CTRL.ENABLE`` is 0 after the reset, and ``spike_ready`` stays low until software has loaded the tables again and set ``ENABLE``. Software must reload both tables after every core reset.
 
-The register port after a core reset: the core side waits until its request synchronizer holds a value of ``reg_req`` taken after the release. If ``reg_req`` is then high, whenever it rose, the block answers with ``reg_ack`` and ``reg_error`` both high, does not execute the access, and waits for ``reg_req`` low. So an access cut by a core reset, or started during one, ends with an error and never loses step. An access whose ``reg_req`` rises in the first few ``mgmt_clk`` cycles after the release either ends with that error and no effect or is executed normally. Which one is free.
+The register port after a core reset: the core side makes its first decision on the request as sampled at the sixth ``core_clk`` edge after ``core_rst_n`` rises, at least 37.5 ns after the pin. Every ``reg_req`` first sampled high at or before the first ``mgmt_clk`` edge after the pin has reached it by then, with room for the skew between the clocks. If the request is then high, whenever it rose, the block answers with ``reg_ack`` and ``reg_error`` both high, does not execute the access, and waits for ``reg_req`` low. So an access cut by a core reset, or started during one, ends with an error and never loses step. An access whose ``reg_req`` is first sampled high at the second or third ``mgmt_clk`` edge after ``core_rst_n`` rises either ends with that error and no effect or is executed normally. Which one is free. From the fourth edge on, an access is executed normally.
 
 Management reset
 ~~~~~~~~~~~~~~~~

@@ -144,13 +144,23 @@ module nufenen_pcg_tb;
     end
   end
 
-  // The management clock starts 3.3 ns late, so its edges never meet the core edges.
+  // The management clock starts 3.3 ns late, so its edges never meet the core edges. A test may lengthen its period
+  // within the interface's tolerance, and stretch one high phase while no access is in progress.
+  real mgmt_half;
+  real mgmt_stretch;
+
   initial begin
     mgmt_clk = 1'b0;
+    mgmt_half = 10.0;
+    mgmt_stretch = 0.0;
     #3.3;
     forever begin
-      #10.0;
-      mgmt_clk = ~mgmt_clk;
+      #(mgmt_half);
+      mgmt_clk = 1'b1;
+      #(mgmt_half);
+      #(mgmt_stretch);
+      mgmt_stretch = 0.0;
+      mgmt_clk = 1'b0;
     end
   end
 
@@ -1338,17 +1348,22 @@ module nufenen_pcg_tb;
 
   // The pin rises between edges, the internal release follows two edges later.
   task automatic core_reset_release();
-    int generation;
     @(negedge core_clk);
     #0.7;
+    core_reset_release_now();
+  endtask
+
+  // While core_clk is high, core_edge still names the edge just passed, so the release comes one edge later.
+  task automatic core_reset_release_now();
+    int generation;
+    int clear_wait;
     core_rst_n = 1'b1;
-    release_edge = core_edge + 2;
-    @(negedge core_clk);
-    @(negedge core_clk);
+    release_edge = core_edge + (core_clk ? 3 : 2);
+    clear_wait = int'(release_edge - 2 - core_edge) + CLEAR_EDGES;
     generation = reset_generation;
     fork
       begin
-        repeat (CLEAR_EDGES - 2) @(negedge core_clk);
+        repeat (clear_wait) @(negedge core_clk);
         if (generation == reset_generation && bist_state == BIST_NONE) begin
           drain_closed = 1'b0;
         end
@@ -1465,6 +1480,7 @@ module nufenen_pcg_tb;
       "bist": test_bist();
       "bist_fault": test_bist_fault();
       "core_reset": test_core_reset();
+      "reset_request": test_reset_request();
       "mgmt_reset": test_mgmt_reset();
       "regmap": test_regmap();
       "random": test_random();
@@ -2657,6 +2673,141 @@ module nufenen_pcg_tb;
       set_enable(1'b1);
     end
     sweep_all();
+  endtask
+
+  // REQUESTS AGAINST THE CORE RELEASE
+  // Requests are raised 0.3 ns after a mgmt_clk edge, as a manager drives them, so the block first samples each a
+  // whole period later. Each request before the pin has a period from 20 to 25 ns, a lead of 0.1 to 6 ns on the
+  // pin, and a time from the pin to the next core_clk edge, which one stretched mgmt_clk cycle before the request
+  // sets.
+  task automatic reset_request_cycle(input int index, input real period, input real offset, input real edge_lead);
+    bit error;
+    bit aborted;
+    bit late;
+    logic [31:0] rdata;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] kept;
+    logic [11:0] addr;
+    real phase;
+    real lead;
+    int kind;
+    int polls;
+    kind = index % 3;
+    late = edge_lead < 0.0;
+    @(negedge mgmt_clk);
+    mgmt_half = period / 2.0;
+
+    // the word the request aims at, given a known value first
+    value = noise();
+    kept = 32'd0;
+    addr = ADDR_CTRL;
+    if (kind == 0) begin
+      value = 32'h0000_0001;
+    end else begin
+      addr = kind == 1 ? 12'(96 + index % 8) : 12'h400 + 12'(4 * (40 + index % 4) + 3);
+      kept = noise();
+      reg_write_word(addr, kept);
+    end
+
+    if (!late) begin
+      // reg_req rises 0.1 to 6 ns before the core reset pin
+      @(posedge mgmt_clk);
+      #0.3;
+      reg_prepared_now(1'b1, addr, value);
+      core_reset_assert();
+      core_cycles(1 + (index * 7) % 10);
+      @(posedge mgmt_clk);
+      phase = $realtime + period + 0.3 + offset - core_period / 2.0;
+      phase = phase - core_period * $floor(phase / core_period);
+      lead = core_period - phase;
+      mgmt_stretch = lead - edge_lead;
+      if (mgmt_stretch < 0.0) begin
+        mgmt_stretch += core_period;
+      end
+      @(posedge mgmt_clk);
+      #0.3;
+      fork
+        begin
+          reg_raw(1'b1, addr, value, error, rdata, aborted);
+        end
+        begin
+          #(offset);
+          core_reset_release_now();
+        end
+      join
+      if (aborted || !error) begin
+        fail($sformatf("write of %03h raised %0.2f ns before the core reset pin, %0.2f ns before a core_clk edge, period %0.1f ns, was executed",
+                       addr, offset, edge_lead, period));
+      end
+      enable_known_low = 1'b1;
+    end else begin
+      // reg_req first sampled at the fourth mgmt_clk edge after the pin
+      core_reset_assert();
+      core_cycles(3 + index % 10);
+      @(posedge mgmt_clk);
+      #(offset);
+      core_reset_release_now();
+      repeat (2) @(posedge mgmt_clk);
+      #0.3;
+      reg_prepared_now(1'b1, addr, value);
+      @(posedge mgmt_clk);
+      #0.3;
+      reg_raw(1'b1, addr, value, error, rdata, aborted);
+      if (aborted || error) begin
+        fail($sformatf("write of %03h first sampled at the fourth mgmt_clk edge after the core reset pin ended with reg_error",
+                       addr));
+      end
+      kept = value;
+      if (kind == 0) begin
+        ctrl_enable = 1'b1;
+        enable_known_low = 1'b0;
+      end
+    end
+
+    // READY, then CTRL and the word
+    polls = 0;
+    do begin
+      reg_read_word(ADDR_STATUS, status);
+      polls++;
+      if (polls > 200) begin
+        fail("STATUS.READY did not rise after the core reset");
+        finish_bench();
+      end
+    end while (!status[1]);
+    reg_check(ADDR_CTRL);
+    if (kind == 0) begin
+      set_enable(1'b0);
+    end else begin
+      reg_read_word(addr, rdata);
+      if (rdata != kept) begin
+        fail($sformatf("%03h reads %08h after the core reset, expected %08h", addr, rdata, kept));
+      end
+    end
+  endtask
+
+  task automatic test_reset_request();
+    bring_up();
+    set_descriptor(0, 0, 64, 16'h0100, 300, 16'h0200, noise());
+    set_population(0, 0, 1);
+    load_tables();
+
+    // every period against every lead, the pin at spread phases of core_clk
+    for (int i = 0; i < 36; i++) begin
+      reset_request_cycle(i, 20.0 + real'(i % 6), 0.1 + 5.9 * real'(i / 6) / 5.0, 0.1 + 7.3 * real'((i * 7) % 36) / 35.0);
+    end
+
+    // the latest request against the earliest sample
+    for (int i = 0; i < 6; i++) begin
+      reset_request_cycle(i, 25.0 - real'(i % 2), 0.1, 0.1 + 0.3 * real'(i));
+    end
+
+    // requests first sampled at the fourth edge after the pin, which are executed
+    for (int i = 0; i < 6; i++) begin
+      reset_request_cycle(i, 20.0 + real'(i), 0.1 + real'(i), -1.0);
+    end
+    @(negedge mgmt_clk);
+    mgmt_half = 10.0;
   endtask
 
   // MANAGEMENT RESET

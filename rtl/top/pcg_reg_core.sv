@@ -46,6 +46,7 @@ module pcg_reg_core (
   } state_t;
 
   state_t       state;
+  logic [1:0]   wake_count;
   logic         cmd_write;
   logic [11:0]  cmd_addr;
   logic [31:0]  cmd_wdata;
@@ -192,15 +193,30 @@ module pcg_reg_core (
   assign table_read = is_pop ? pop_read_word : desc_read_word[cmd_addr[1:0] * 32 +: 32];
 
   // HANDSHAKE
-  // After a core reset the first decision waits for a request sample taken
-  // after the release. A request already high then is answered with an error
-  // and not executed, because its data may predate the reset.
+  // After a core reset the first decision rests on the request sample taken
+  // at the sixth edge after the pin, at least 37.5 ns after it. A reg_req
+  // that rose before the pin reaches req by the next mgmt_clk edge, at most
+  // 25 ns later, so the sample holds it with room for the clock skew. A
+  // request seen then is answered with an error and not executed, because
+  // its data may predate the reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wake_count <= '0;
+    end else if (state == WAKE) begin
+      wake_count <= wake_count + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= WAKE;
     end else begin
       case (state)
-        WAKE: state <= ARM;
+        WAKE: begin
+          if (wake_count == 2'd3) begin
+            state <= ARM;
+          end
+        end
         ARM: state <= CHECK;
         CHECK: begin
           if (req_sync) begin
