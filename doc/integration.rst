@@ -129,7 +129,7 @@ Both resets are active low, asserted asynchronously and released through a two-f
      - After release
    * - ``core_rst_n``
      - ``spike_ready``, ``drain_ready``, ``drain_rvalid``, ``drain_idle`` and ``bist_done`` are low and the register port does not answer. Spikes, descriptors and drains in flight are lost.
-     - The release takes two ``core_clk`` edges. The lanes clear all 1,024 accumulator words, and ``drain_ready``, ``drain_idle`` and ``STATUS.READY`` stay low until the clear ends. Both tables are invalid and ``CTRL.ENABLE`` is 0. A register access whose ``reg_req`` is high in the first sample taken after the release ends with ``reg_ack`` and ``reg_error`` and has no effect.
+     - The release takes two ``core_clk`` edges. The lanes clear all 1,024 accumulator words, and ``drain_ready``, ``drain_idle`` and ``STATUS.READY`` stay low until the clear ends. Both tables are invalid and ``CTRL.ENABLE`` is 0. A register access cut by the reset, or started during it, ends with ``reg_ack`` and ``reg_error`` and has no effect.
    * - ``mgmt_rst_n``
      - ``reg_ack``, ``reg_error`` and ``reg_rdata`` are 0 and ``reg_req`` is ignored. The manager must hold ``reg_req`` low. The core domain runs on, and spikes and drains are not disturbed.
      - An access already executed by the core side stays executed. An access that starts in the first cycle after the release is served normally.
@@ -137,7 +137,7 @@ Both resets are active low, asserted asynchronously and released through a two-f
 Software follows the same sequence after every core reset and after every self-test:
 
 1. Release ``core_rst_n`` (and ``mgmt_rst_n`` if it was asserted).
-2. Read ``STATUS`` (0x801) until ``READY`` (bit 1) is 1. An access that ends with ``reg_error`` in the first few ``mgmt_clk`` cycles after the release is repeated.
+2. Read ``STATUS`` (0x801) until ``READY`` (bit 1) is 1. An access that ends with ``reg_error`` in the window after the release that *Nufenen-PCG interface* gives in section Core reset is repeated.
 3. Write every ``POP`` word (0x000 to 0x0FF) and every descriptor (0x400 to 0x7FF). Words 0 to 2 of a descriptor are staged and word 3 writes all four, so word 3 goes last.
 4. Write ``CTRL`` (0x800) with ``ENABLE`` (bit 0) set. ``spike_ready`` can rise from then on.
 
@@ -295,7 +295,7 @@ The top has 20 chains, and no chain mixes clock domains. Chain lengths come from
 
 ``scan_en`` is also the test enable of every clock gate. Each of the top's scan outputs passes an AND gate with ``scan_mode`` beside its pin, so the outputs stay low in the functional modes, as the RTL ties them, and no functional path reaches them. Capture (``scan_mode`` 1, ``scan_en`` 0) has no constraint mode of its own and is not simulated.
 
-The self-test starts on a rising edge of ``bist_start`` (sampled low, then high) while no test runs. The block closes ``spike_ready``, ``drain_ready`` and register access to the tables, lets the traffic in flight finish, and runs March C- over all 19 memories, through port A of the banks and the tables' single port first and then through port B of the banks. ``bist_done`` is low from reset and during the test, and ``bist_fail`` is valid while ``bist_done`` is high. ``STATUS`` holds the same flags, but any register access during the test ends with ``reg_error``. The test takes 5,447 cycles from idle (bench ``bist`` on the RTL, in the sign-off run of T7). After a passing test every ``POP`` and ``DESC`` word reads 0, every accumulator word drains 0 and ``CTRL.ENABLE`` is 0, so the tables are reloaded as after a core reset.
+The self-test starts on a rising edge of ``bist_start`` (sampled low, then high) while no test runs. The block closes ``spike_ready``, ``drain_ready`` and the register port, lets the traffic in flight finish, and runs March C- over all 19 memories, through port A of the banks and the tables' single port first and then through port B of the banks. ``bist_done`` is low from reset and during the test, and ``bist_fail`` is valid while ``bist_done`` is high. ``STATUS`` holds the same flags, but any register access during the test ends with ``reg_error``. Its length is given in *Nufenen-PCG interface*, section Self-test. After a passing test every ``POP`` and ``DESC`` word reads 0, every accumulator word drains 0 and ``CTRL.ENABLE`` is 0, so the tables are reloaded as after a core reset.
 
 Manufacturability rules and their check
 ---------------------------------------

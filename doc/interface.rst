@@ -3,7 +3,7 @@ Nufenen-PCG interface
 
 The block takes spikes from the chip router, regenerates the synapses of every projection that the spike's population owns, and adds their weights into 4,096 current accumulators. The neuron cores read and clear the accumulators through the drain port. Software loads the tables through the register port on the management clock. This note gives what is seen at the ports and registers, and the exact arithmetic that decides every drained word, so that a testbench can be written from it alone.
 
-All times are in ``core_clk`` edges unless a port belongs to ``mgmt_clk``. An edge at which a valid/ready pair is both high is a transfer. Ports are sampled and driven on the rising edge.
+All times are in ``core_clk`` edges unless a port belongs to ``mgmt_clk``. An edge at which a valid/ready pair is both high is a transfer. A source may drop valid or change its data before the transfer. Ports are sampled and driven on the rising edge.
 
 Ports of ``nufenen_pcg``
 ------------------------
@@ -30,7 +30,7 @@ Ports of ``nufenen_pcg``
      - in
      - 1
      -
-     - Management clock, 20 ns, asynchronous to ``core_clk``. Its period may reach 25 ns, never more
+     - Management clock, 20 ns, asynchronous to ``core_clk``. Its period may reach 25 ns, never more, and it may stop while no access is in progress
    * - ``mgmt_rst_n``
      - in
      - 1
@@ -391,7 +391,7 @@ A drain accepted at edge D with address ``a`` reads and clears word ``a`` in eve
 
 A drain and the updates of one lane word are ordered by the edge at which each reads its bank. A drain accepted at edge D reads at edge D + 14. It returns exactly the updates whose bank read came before its own, and the word holds exactly the updates that read after it. A drain costs each lane the step that it would have issued at edge D + 2. Words that a drain races with updates are therefore checked by conservation: the sum of all drains of a word equals the sum of all its updates.
 
-``drain_idle`` is low in every cycle after an edge at which a spike was accepted, until every update that the spike causes has read its bank. A drain accepted at an edge where ``drain_idle`` is high returns every update of every spike accepted before that edge. ``drain_idle`` can stay low for a few cycles after the last bank read.
+``drain_idle`` is low in every cycle after an edge at which a spike was accepted, until every update that the spike causes has read its bank. A drain accepted at an edge where ``drain_idle`` is high returns every update of every spike accepted before that edge. When every descriptor in flight adds at least one weight, ``drain_idle`` is seen high at most 23 edges after the last bank read, and one edge later for each drain accepted meanwhile. A descriptor that adds no weight keeps it low while it passes through the lanes' queues, which can take hundreds of cycles.
 
 Latency
 ~~~~~~~
@@ -401,7 +401,7 @@ With no contention, an empty queue and the first step a hit, the first accumulat
 Registers
 ---------
 
-The register port is a four-phase handshake on ``mgmt_clk``. The manager drives ``reg_write``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req`` and holds all four until ``reg_ack`` rises. ``reg_error`` and ``reg_rdata`` are valid while ``reg_ack`` is high. The manager then lowers ``reg_req``, and the block lowers ``reg_ack``. The next request can start once ``reg_ack`` is low. An access takes about three ``mgmt_clk`` cycles and five ``core_clk`` cycles each way.
+The register port is a four-phase handshake on ``mgmt_clk``. The manager drives ``reg_write``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req`` and holds all four until ``reg_ack`` rises. ``reg_write``, ``reg_addr`` and ``reg_wdata`` may change on the edge at which ``reg_req`` rises. ``reg_error`` and ``reg_rdata`` are valid while ``reg_ack`` is high. The manager then lowers ``reg_req``, and the block lowers ``reg_ack``. The next request can start once ``reg_ack`` is low. ``reg_ack`` rises at most 5 ``core_clk`` cycles plus 3 ``mgmt_clk`` cycles after the ``mgmt_clk`` edge that samples ``reg_req`` high, or 7 plus 3 for a table read, and falls at most 3 ``core_clk`` cycles plus 3 ``mgmt_clk`` cycles after the edge that samples ``reg_req`` low. A synchronizer that resolves late adds one cycle of its own clock. The first access after a management reset waits two ``mgmt_clk`` edges more, which also covers an access that the reset cut and that the core side is still finishing.
 
 .. list-table::
    :header-rows: 1
@@ -430,14 +430,14 @@ The register port is a four-phase handshake on ``mgmt_clk``. The manager drives 
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 ``ENABLE``, bit 1 ``READY`` (accumulator clear done), bit 2 ``BIST_RUN``, bit 3 ``BIST_DONE``, bit 4 ``BIST_FAIL``, bit 5 ``IDLE`` (as ``drain_idle``)
+     - Bit 0 ``ENABLE``, bit 1 ``READY`` (accumulator clear done), bit 2 ``BIST_RUN``, bit 3 ``BIST_DONE``, bit 4 ``BIST_FAIL``, bit 5 ``IDLE`` (as ``drain_idle``). Other bits read 0
    * - 0x802
      - ``SPIKES``
      - RO
      - 0
      - Spikes accepted since the core reset, wrapping at 2^32
 
-An access to any other address, a write to ``STATUS`` or ``SPIKES``, and any access while the self-test runs ends with ``reg_error`` high and has no effect. Its ``reg_rdata`` is 0.
+An access to any other address, a write to ``STATUS`` or ``SPIKES``, and any access during a self-test ends with ``reg_error`` high and has no effect. Its ``reg_rdata`` is 0. The core side decides an access at the fourth ``core_clk`` edge after the ``mgmt_clk`` edge that samples ``reg_req`` high, and an access decided from the second edge after the self-test's start edge up to the edge at which ``bist_done`` rises is one during the test. So ``STATUS.BIST_RUN`` reads 1 only in a read decided at the edge after the start edge.
 
 Descriptor writes are staged. Writes to words 0, 1 and 2 of any descriptor go into one shared staging register, one word each. A write to word 3 of descriptor ``d`` writes the staged words 0 to 2 and the new word 3 into descriptor ``d`` in one cycle, so a spike never sees half of a rewrite. A read of ``DESC[d][k]`` returns the stored word, never the staged one.
 
@@ -453,7 +453,7 @@ While ``core_rst_n`` is low: ``spike_ready``, ``drain_ready``, ``drain_rvalid``,
 
 After the release the lanes clear all 1,024 words of their accumulators, which takes 256 cycles and a few more. Until the clear ends ``drain_ready``, ``drain_idle`` and ``STATUS.READY`` stay low. They rise three ``core_clk`` edges after the last lane ends its clear, because each lane registers its ready flag and the top samples the four flags once more before the flags of the east edge.
 
-A core reset makes both tables invalid, because a reset that falls near a clock edge can disturb a table write or read that is in progress. ``CTRL.ENABLE`` is 0 after the reset, and ``spike_ready`` stays low until software has loaded the tables again and set ``ENABLE``. Software must reload both tables after every core reset.
+A core reset makes both tables invalid, because a reset that falls near a clock edge can disturb a table write or read that is in progress. ``CTRL.ENABLE`` is 0 after the reset, and ``spike_ready`` stays low until software has loaded the tables again and set ``ENABLE``, and the clear has ended. Tables and ``CTRL`` can be written during the clear. Software must reload both tables after every core reset.
 
 The register port after a core reset: the core side makes its first decision on the request as sampled at the sixth ``core_clk`` edge after ``core_rst_n`` rises, at least 37.5 ns after the pin. Every ``reg_req`` first sampled high at or before the first ``mgmt_clk`` edge after the pin has reached it by then, with room for the skew between the clocks. If the request is then high, whenever it rose, the block answers with ``reg_ack`` and ``reg_error`` both high, does not execute the access, and waits for ``reg_req`` low. So an access cut by a core reset, or started during one, ends with an error and never loses step. An access whose ``reg_req`` is first sampled high at the second or third ``mgmt_clk`` edge after ``core_rst_n`` rises either ends with that error and no effect or is executed normally. Which one is free. From the fourth edge on, an access is executed normally.
 
@@ -465,9 +465,9 @@ While ``mgmt_rst_n`` is low, ``reg_ack``, ``reg_error`` and ``reg_rdata`` are 0,
 Self-test
 ~~~~~~~~~
 
-A rising edge on ``bist_start`` (sampled low, then high) while no test runs starts the self-test. The block closes ``spike_ready``, ``drain_ready`` and register access to the tables, waits until every update in flight has been written, holds every memory enable low for one cycle, and puts all 19 macros into their test mode. It runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) over every row of every macro: first through port A of the lane banks and the single port of the three tables, then through port B of the lane banks. It then leaves test mode in the same order, clears the accumulators again, and raises ``bist_done`` with ``bist_fail`` high if any read differed. The test takes about 5,200 cycles.
+A rising edge on ``bist_start`` (sampled low, then high) while no test runs starts the self-test, and the edge that samples it high is the start edge. A ``bist_start`` that is high when a core reset is released starts no test until it has been sampled low. ``spike_ready`` and ``drain_ready`` fall at the second edge after the start edge, and transfers taken until then are served before the test. The whole register port closes too, as given under Registers. The block waits until every update in flight has been written, holds every memory enable low for one cycle, and puts all 19 macros into their test mode. It runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) over every row of every macro: first through port A of the lane banks and the single port of the three tables, then through port B of the lane banks. It then leaves test mode in the same order, clears the accumulators again, and raises ``bist_done`` with ``bist_fail`` high if any read differed. From idle, ``bist_done`` is first sampled high 5,449 edges after the start edge. When ``drain_idle`` is still low 34 edges after the start edge, the test waits for it and takes longer by as many edges.
 
-The test overwrites both tables. March C- ends on zeros, so after a passing test every ``POP`` and ``DESC`` word reads 0 and every accumulator word drains 0. ``CTRL.ENABLE`` is 0 after the test and software must reload the tables. Drains requested during the test wait, since ``drain_ready`` is low.
+The test overwrites both tables. March C- ends on zeros, so after a passing test every ``POP`` and ``DESC`` word reads 0 and every accumulator word drains 0. ``CTRL.ENABLE`` is 0 after the test. Software reloads the entries that it uses, and the others read 0 and do nothing. Drains requested during the test wait, since ``drain_ready`` is low.
 
 Open orders
 -----------
