@@ -108,12 +108,12 @@ With the lane of F6 and the top of T10 (both with their parasitics extracted by 
 Mutant survivors
 ----------------
 
-The planted-fault bench (a stuck read data bit in two lane banks and in each kind of table) killed the lane's ``u_bist.command_valid`` stuck at 0 and the top's ``bist_en`` stuck at 0 in FINISH. These survive, each for the reason given:
+The planted-fault bench (a stuck read data bit in two lane banks and in each kind of table) killed the lane's ``u_bist.command_valid`` stuck at 0 and the top's ``bist_en`` stuck at 0 in FINISH. These survive, each for the reason given (top numbers from the draw at commit 7a0b1a8):
 
 - Single-bit compare mutants of the self-test (top 5 and 29, lane 14): only a stuck bit at that exact bit, port, pair and lane shows each, and covering every bit would take about 128 self-tests in one lane, far past the bench's time budget.
 - Top 8, an address bit inverted on port B of one bank: it only changes the March order, and every row is still written and read with the same data.
-- Top 93, a clock gate's test enable stuck at 1: it only adds clock edges while the enable is low.
-- Top 102 and lane 11, a constant bit in the clear's starting row during the self-test: March C- already leaves every word at zero.
-- Top 104, a count bit stuck during FINISH: it only shortens a wait within the stated length of the test.
-- Top 16 (a saturation compare bit that cannot change its result), top 96 (a free-slot search bit that the credits make unreachable), lane 0 (a word count constant) and lane 107 (``op_valid`` without reset).
+- Top 94, the self-test enable of a bank's clock gate stuck at 1: it only adds clock edges while the enable is low.
+- Top 103 and lane 11, a constant bit in the clear's starting row during the self-test: March C- already leaves every word at zero.
+- Top 105, a count bit stuck during FINISH: it shortens the test by a few edges. The interface gives the test's exact length from idle, but the bench does not check it (its own count of that length is one edge short, 5,448 against 5,449).
+- Top 16 (a saturation compare bit that cannot change its result), top 97 (a free-slot search bit that the credits make unreachable), lane 0 (a word count constant) and lane 107 (``op_valid`` without reset).
 

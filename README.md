@@ -6,27 +6,29 @@ Nufenen-PCG is the procedural connectivity generator of a neuromorphic chip, in 
 
 The closing run R4 built both levels from an empty build folder at commit dca2ca3 with one `make -j 2 signoff`, and both gave SIGNOFF PASS. A second clean build of the same flow did not repeat it (the top failed its antenna check), so the flow was changed at the causes: the lane abstract that the top is built against now blocks every layer to the outline's edge, the route and ECO stages stop on an antenna violation, hold repair puts a delay cell beside each pin that misses instead of on the driver's net, the self-test pins stand at the foot of one channel with their flags' own gates beside their registers, the ECO stage repairs setup by sizing only, the lane's timing views limit every input to 0.30 ns, and the hand-off views are timed with the constraints' derates and read back by `make handoff-check` (records in `runs/`).
 
-R7 and R8 built that flow at one commit, 9efbffa, each from an empty build folder with one `make -j 2 signoff`, one after the other (record "Release 1.1: clean builds R5 to R8"). R7 passed everything: the lane gives SIGNOFF PASS with setup +0.165 ns and hold +0.051 ns, the top SIGNOFF PASS with setup +0.293 ns and hold +0.089 ns, `signoff run --release` passes at both levels, and so do every project check (flat timing setup +0.062 ns and hold +0.020 ns in all six runs, rule check 0, scan shift 24 of 24 chains, four-state check, insertion delay) and `make handoff-check`. R8's lane passed too (+0.134 / +0.054 ns), but its top FAILED sign-off on port skew: the retime stage moved a late south strip clock branch that also clocked `drain_idle`'s register, 1.4 mm above the strip, which then came 0.824 ns ahead of the mean register (limit 0.5 ns). The two builds differ because the detailed router does not repeat, and the top is built against each lane's own views. The retime stage now keeps every sink above the strip at its arrival when it moves a branch (flow/clock_arrivals.tcl). In trial T21, on R8's databases, that removed `drain_idle`'s miss, but eight of the south strip's own port registers then came up to 0.535 ns ahead of the mean: the moved leaf's arrivals, read on the retime stage's trial global route, were about 0.67 ns later than extracted, so the move went too far. That is not fixed yet. R8 also missed flat timing by 0.029 ns on `u_drain.lanes_open` to `drain_ready` (sign-off, on its older cell library, read +0.041 ns there), a path the top's route stage has left thin in every build. Both misses stand in `signoff/pending`.
+R7 and R8 built that flow at one commit, 9efbffa, each from an empty build folder with one `make -j 2 signoff`, one after the other (record "Release 1.1: clean builds R5 to R8"). R7 passed everything, but R8's top missed port skew (0.824 ns at `drain_idle`, limit 0.5 ns) and flat timing (-0.029 ns), because the retime stage moved a south strip clock branch that also clocked `drain_idle`'s register. The retime stage has since kept every sink above the strip at its arrival when it moves a branch (flow/clock_arrivals.tcl).
 
-Release 1.0 is the commit tagged `v1.0`, built by the release run R1 at the flow of commit 340f3f6 (record "Release 1.0"). **Release 1.1 is not made and not signed off**: it needs two clean builds of one commit that both pass, and of R7 and R8 only R7 did.
+R9 is the run of record. It built both levels from an empty build folder with one `make -j 2 signoff` at commit 7a0b1a8, in which the register port decides its first request after a core reset on the sample of the sixth `core_clk` edge after the pin (record "Register requests at the core release"). The lane gives SIGNOFF PASS with setup +0.157 ns and hold +0.055 ns. The top gives SIGNOFF OPEN with setup +0.348 ns and hold +0.033 ns: every check passes except port skew of `core_clk` at the slow corner, 0.534 ns at `u_bist.start_q` against a limit of 0.5 ns, which stands in `signoff/pending`. The retime stage moved the clock branch of the self-test pins' three registers in the south strip 0.695 ns earlier, because its trial global route read them 0.753 ns late, while extraction puts them ahead of the mean register. Every project check passes on R9: flat timing (setup +0.057 ns, hold +0.017 ns), the rule check, scan shift through every chain, the four-state check and the insertion delay. So does `make handoff-check`.
+
+Release 1.0 is the commit tagged `v1.0`, built by the release run R1 at the flow of commit 340f3f6 (record "Release 1.0"). **No later release is made, and the design as it stands is not signed off**: R9's top misses port skew, and a release needs two clean builds of one commit that both pass.
 
 ## Targets
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup and hold, lane, sign-off, every mode | met, slow and fast corners, 5% OCV | setup +0.165 ns, hold +0.051 ns (R8: +0.134, +0.054 ns) | R7 | 9efbffa |
-| Setup and hold, top, sign-off, every mode | met, slow and fast corners, 5% OCV | setup +0.293 ns, hold +0.089 ns (R8: +0.041, +0.088 ns) | R7 | 9efbffa |
-| Setup and hold across the hierarchy (project script) | met | setup +0.062 ns (slow corner), hold +0.020 ns (fast corner), all six mode and corner runs; **R8 setup -0.029 ns, missed** | R7, R8 | 9efbffa |
-| Sustained rate | 3,800 synapses per 1,000 cycles | 3,967 | bench `workload`, R4 | dca2ca3 |
-| Spike accepted to first accumulator write | 24 cycles | 22 | bench `latency`, R4 | dca2ca3 |
+| Setup and hold, lane, sign-off, every mode | met, slow and fast corners, 5% OCV | setup +0.157 ns, hold +0.055 ns | R9 | 7a0b1a8 |
+| Setup and hold, top, sign-off, every mode | met, slow and fast corners, 5% OCV | setup +0.348 ns, hold +0.033 ns | R9 | 7a0b1a8 |
+| Setup and hold across the hierarchy (project script) | met | setup +0.057 ns (slow corner), hold +0.017 ns (fast corner), all six mode and corner runs | R9 | 7a0b1a8 |
+| Sustained rate | 3,800 synapses per 1,000 cycles | 3,967 | bench `workload`, R9 | 7a0b1a8 |
+| Spike accepted to first accumulator write | 24 cycles | 22 | bench `latency`, R9 | 7a0b1a8 |
 | Lane starting utilization | 47% | 47.2% | F4 | 154a8ad |
 | Plain channels between lanes | 60 um at most | 59.52 um | R4 | dca2ca3 |
-| Clock insertion delay from the block pin | 5.1 ns at most | 0.83 to 3.72 ns over 10,912 register clock pins, lanes included (slow corner) | R7 | 9efbffa |
-| Port skew, `core_clk` | 0.5 ns at most | lane 0.153 ns, top 0.366 ns; **R8 top 0.824 ns, missed** | R7, R8 | 9efbffa |
-| Register clock slew | 150 ps at most | lane 90.1 ps, top 143.1 ps (typical corner; R8 top 67.6 ps) | R7 | 9efbffa |
-| Static IR drop | 2.5% per rail (1.5% lane, 1.0% top) | lane 0.161%, top 0.467% | R7 | 9efbffa |
-| Rule check (three manufacturability rules) | zero violations | 0 at both levels (417 and 209 clock trunk nets) | R7 | 9efbffa |
-| Cells | estimates 16,000 a lane, 14,000 top, 78,000 in all | lane 18,777, top 2,652 (without buffers and ties, Q = 6); 77,760 over both levels, the four lanes counted | R4 | dca2ca3 |
+| Clock insertion delay from the block pin | 5.1 ns at most | 0.82 to 3.83 ns over 10,914 register clock pins, lanes included (slow corner) | R9 | 7a0b1a8 |
+| Port skew, `core_clk` | 0.5 ns at most | lane 0.154 ns; **top 0.534 ns at the slow corner, missed** (0.335 ns typical) | R9 | 7a0b1a8 |
+| Register clock slew | 150 ps at most | lane 100.2 ps, top 116.0 ps (typical corner) | R9 | 7a0b1a8 |
+| Static IR drop | 2.5% per rail (1.5% lane, 1.0% top) | lane 0.160%, top 0.466% | R9 | 7a0b1a8 |
+| Rule check (three manufacturability rules) | zero violations | 0 at both levels (417 and 208 clock trunk nets) | R9 | 7a0b1a8 |
+| Cells | estimates 16,000 a lane, 14,000 top, 78,000 in all | lane 18,777, top 2,660 (without buffers and ties, Q = 6); 77,768 over both levels, the four lanes counted | R9 | 7a0b1a8 |
 The cell counts come from `build/LEVEL/1_synth_stat.txt`. The queue depth Q = 6 was set from the first synthesis, as the depth within 4 to 16 nearest 16,000 lane cells (Q = 5 gave 15,295, Q = 8 gave 18,361). The lane has grown since, by shorter timing paths and by one accumulate datapath per pair of banks, and Q was left at 6. The top holds only the tables' logic, the register port, the fetch and the self-test controller, so it comes out far below its estimate. Nothing was added to reach either count.
 
 ## Layout
@@ -40,7 +42,7 @@ The derivations are in the implementation plan, the ports and registers in the i
 
 ## RTL freeze
 
-The RTL is frozen, with the outlines above: lane 769.92 x 1,417.50 um, which gives the 47% starting utilization (47.2% measured), and a die of 3,350.40 x 2,094.00 um, 7,015,738 um2. Later changes are physical, in the floorplan, the flow and the ECO stage. Three RTL changes followed the freeze, each for a report: the self-test's write flag got its reset (the four-state check found the memories' BIST_WEN and BIST_REN unknown after reset), and the self-test's table compare and the lanes' ready flags each got one register on the way to the south and east edges (setup missed by 0.63 and 0.73 ns at the route stage of runs T8 and T9).
+The RTL is frozen, with the outlines above: lane 769.92 x 1,417.50 um, which gives the 47% starting utilization (47.2% measured), and a die of 3,350.40 x 2,094.00 um, 7,015,738 um2. Later changes are physical, in the floorplan, the flow and the ECO stage. Four RTL changes followed the freeze, each for a report: the self-test's write flag got its reset (the four-state check found the memories' BIST_WEN and BIST_REN unknown after reset), the self-test's table compare and the lanes' ready flags each got one register on the way to the south and east edges (setup missed by 0.63 and 0.73 ns at the route stage of runs T8 and T9), and the register port's core side waits three edges more after a core reset before its first decision, since a request raised just before the reset pin could be executed (record "Register requests at the core release"). The last change went through a new run of both levels, R9, not an ECO.
 
 ## Building and testing
 
@@ -55,7 +57,7 @@ The test command is `make ci`. It runs `signoff run --only lock,design,bench,cov
 | `make build/LEVEL/6_cts.odb` and so on | clock tree, the top's south strip clock branches (`6_retime.odb`), global route, detailed route, the ECO stage on the extracted parasitics (`8_eco.odb`) and the final database of a level |
 | `make gds` | GDS of both levels |
 | `make handoff` | GDS, netlists, LEF, Liberty for each corner, parasitics and the constraints of each mode for both levels, in `build/handoff/` |
-| `make signoff` | every level to GDS and its hand-off views, `signoff run` at both levels, then `make checks` (outside CI). With `-j 2` the lane's sign-off runs beside the top's build, and `SIGNOFF_ARGS=--record` enters the figures in `runs/signoff.csv`. The release run R1, the closing runs R2 and R4 and the builds R5 to R8 used `make -j 2 signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record`; R4 took 1 h 08 min from an empty build folder. The top's sign-off waits for the lane's, whose verdict its LVS and levels checks read. |
+| `make signoff` | every level to GDS and its hand-off views, `signoff run` at both levels, then `make checks` (outside CI). With `-j 2` the lane's sign-off runs beside the top's build, and `SIGNOFF_ARGS=--record` enters the figures in `runs/signoff.csv`. The release run R1, the closing runs R2 and R4 and the builds R5 to R9 used `make -j 2 signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record`; R4 took 1 h 08 min from an empty build folder. The top's sign-off waits for the lane's, whose verdict its LVS and levels checks read. |
 | `make handoff-check` | the hand-off views read back in fresh sessions against the levels they were written from: every timing view arc against the timer, each abstract against its final database, each mode's constraints against sign-off's worst slacks (outside CI, rebuilds nothing; record "Hand-off views read back") |
 | `make checks` | four-state reset simulation, scan shift through every chain, the rule check on each routed database, timing across the hierarchy and the clock insertion delay |
 | `make pictures` | placed and routed layout pictures |
@@ -72,15 +74,15 @@ The top reads the lane through its abstract and timing views, written from the r
 
 ## Open items
 
-Every sign-off miss stands in `signoff/pending` with its figure and cause, and the project's own checks that miss stand there under keys without a colon. After R8 it holds two rows: R8's top port skew (`nufenen_pcg:clocks`) and R8's flat timing (`flat_timing`). The points below are weaknesses and limits of what was checked.
+Every sign-off miss stands in `signoff/pending` with its figure and cause, and the project's own checks that miss stand there under keys without a colon. After R9 it holds one row, R9's top port skew at the slow corner (`nufenen_pcg:clocks:port_skew/*/slow_1p08V_125C/core_clk`). The points below are weaknesses and limits of what was checked.
 
 - The top's ECO stage repairs the input paths' hold against an outside 0.12 ns before the top's mean register, and the reset pins' hold at their synchronizers, through a variable that only that stage sets in the constraints (`input_hold_lead`). Its setup repair sizes cells only: buffering stops on a routed database (RSZ-0074), and pin swaps did not survive the patch's route (T20).
 - The self-test flags' paths are now set by the floorplan and the place stage (record "Self-test flags: paths set by the floorplan"), +0.754 to +1.037 ns at the route stage over three perturbed trials. The ECO stage's padding failure of R3 (DPL-0033) has not come back in T20, R5 or R6, but nothing shows that it cannot.
 - The detailed router does not repeat exactly at a fixed thread count here: the lane's route of the first closing attempt diverged from F8's at the same placement, and left -0.067 ns against +0.017 ns, which the ECO stage then repaired (record "Closing run R2"). R2 and R4 then gave the same lane, figure for figure.
 - The top's DRC leaves out the kit's extra rules (`decks.extra_rules = false` in `signoff/nufenen_pcg.toml`), as a release of over 10,000 cells does. Over the top's flat layout two of their decks ran for more than 1 h 45 min without ending. The lane's own sign-off runs them in full on the GDS that the top places four times.
-- Hold is repaired with one delay cell beside each pin that misses (record "Hold repair at the pin"), so no hold cell slows a shared net, at the cost of more cells: 959 at the top in R6, 1,135 in R7. The top's route stage keeps little setup margin on its global routes (+0.006 ns in R5, +0.082 ns in R6, +0.005 ns in R7 and -0.051 ns in R8, against the 0.2 ns it aims for). The extracted routes after the ECO stage gave +0.170, +0.199 and +0.204 ns in R5 to R7, and -0.029 ns in R8, on `u_drain.lanes_open` to `drain_ready`, where R8 missed flat timing.
+- Hold is repaired with one delay cell beside each pin that misses (record "Hold repair at the pin"), so no hold cell slows a shared net, at the cost of more cells: 959 at the top in R6, 1,135 in R7. The top's route stage keeps little setup margin on its global routes (+0.006 ns in R5, +0.082 ns in R6, +0.005 ns in R7, -0.051 ns in R8 and +0.194 ns in R9, against the 0.2 ns it aims for). The extracted routes after the ECO stage gave +0.170, +0.199 and +0.204 ns in R5 to R7, -0.029 ns in R8 on `u_drain.lanes_open` to `drain_ready`, where R8 missed flat timing, and +0.293 ns in R9.
 - Mutant survivors that no port test can see are listed with their reasons in the record "Scan shift and four-state checks". The self-test with a failing memory runs in a planted-fault bench of its own, whose probes reach inside the design, so it counts for mutants but not at a release.
 - The hand-off parasitics are the kit's nominal extraction. Sign-off's slow and fast corners scale its capacitances by 1.12 and 0.88.
-- `make handoff-check` passes on R6's and R7's views. Sign-off reads the flow platform's copy of the cell Liberty (revision 0.1.3) while the flow, flat timing and the views use the kit's (0.1.4), which is 4 to 8 ps slower a gate, so sign-off's setup figures are the more optimistic ones (record "The lane's margin in flat timing"). Flat timing, on the kit's library, passes.
-- The top's port skew and register clock slew move from build to build: port skew 0.184 ns in R4, 0.354 in R6, 0.366 in R7 and 0.824 in R8 (limit 0.5 ns, the R8 miss above); clock slew 64.5, 117.1, 143.1 and 67.6 ps (limit 150 ps). Each clean build meets a different clock tree at the top, since the detailed router does not repeat at the lane and the top is built against the lane's views. Only R8's skew is traced (to the retime stage's branch moves); R7's slew, 7 ps inside its limit, is not.
+- `make handoff-check` passes on R6's, R7's and R9's views. Sign-off reads the flow platform's copy of the cell Liberty (revision 0.1.3) while the flow, flat timing and the views use the kit's (0.1.4), which is 4 to 8 ps slower a gate, so sign-off's setup figures are the more optimistic ones (record "The lane's margin in flat timing"). Flat timing, on the kit's library, passes.
+- The top's port skew and register clock slew move from build to build: port skew 0.184 ns in R4, 0.354 in R6, 0.366 in R7, 0.824 in R8 and 0.534 in R9 (limit 0.5 ns); clock slew 64.5, 117.1, 143.1, 67.6 and 116.0 ps (limit 150 ps). Each clean build meets a different clock tree at the top, since the detailed router does not repeat at the lane and the top is built against the lane's views. R8's and R9's skew misses are traced to the retime stage's branch moves; R7's slew, 7 ps inside its limit, is not traced.
 - The clean rebuild's antenna fault came from the lane abstract's open edge, now closed. Why three rounds of diodes left its ratio unchanged was not found; the route and ECO stages now stop on such a net instead of going on.
