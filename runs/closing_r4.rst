@@ -137,4 +137,4 @@ What was not checked
 
 - The hand-off views were written (``make handoff``, 02:19 and 02:33) but not read back into a flat analysis. The flat check reads the sign-off runs' netlists and parasitics.
 - The top's DRC leaves out the kit's extra rules, as in R2.
-- The pictures in ``runs/pictures/`` were drawn from R4's databases with ``make pictures`` after the run.
+- The pictures in ``runs/pictures/`` were drawn from R4's databases with ``make pictures`` after the run, and later replaced by those of R9 (record "Register requests at the core release").

@@ -79,3 +79,5 @@ The change was laid out by a new run of both levels, not an ECO. R9 ran ``make -
      - 0, 417 / 208
 
 The top's port skew misses at the slow corner. The three registers over the limit, ``u_bist.start_q``, ``bist_done`` and ``bist_fail``, hang on one south strip leaf, ``clknet_leaf_61``. The retime stage read that leaf 0.753 ns late on its trial global route and moved its head 0.695 ns earlier, and extraction then puts ``start_q`` at 2.685 ns against a mean register of 3.219 ns. This is the cause already seen in trial T21: the stage's arrivals on its trial route run later than extraction in the south strip, so its moves there go too far. The miss stands in ``signoff/pending``. Every project check passes on R9, and the lane gives SIGNOFF PASS.
+
+The pictures in ``runs/pictures/`` were drawn from R9's databases with ``make pictures`` after the run.

@@ -2,7 +2,7 @@
 
 Nufenen-PCG is the procedural connectivity generator of a neuromorphic chip, in IHP SG13G2 at 133 MHz. Spikes from the chip router select a population, the population selects projection descriptors, and four identical lanes regenerate the synapses of each descriptor with a counter-based add-rotate-xor generator and a geometric skip walk, and add their weights into 4,096 current accumulators held in SRAM. The neuron cores drain the accumulators between timesteps. The block is a top level `nufenen_pcg` with three table macros and a hardened lane `pcg_lane` (four bank macros) placed four times.
 
-![Routed top level, closing run R4: Metal2 blue, Metal3 green, Metal4 red, Metal5 purple, TopMetal1 straps yellow; the lanes are their abstracts](runs/pictures/nufenen_pcg_route.png)
+![Routed top level, run R9: Metal2 blue, Metal3 green, Metal4 red, Metal5 purple, TopMetal1 straps yellow; the lanes are their abstracts](runs/pictures/nufenen_pcg_route.png)
 
 The closing run R4 built both levels from an empty build folder at commit dca2ca3 with one `make -j 2 signoff`, and both gave SIGNOFF PASS. A second clean build of the same flow did not repeat it (the top failed its antenna check), so the flow was changed at the causes: the lane abstract that the top is built against now blocks every layer to the outline's edge, the route and ECO stages stop on an antenna violation, hold repair puts a delay cell beside each pin that misses instead of on the driver's net, the self-test pins stand at the foot of one channel with their flags' own gates beside their registers, the ECO stage repairs setup by sizing only, the lane's timing views limit every input to 0.30 ns, and the hand-off views are timed with the constraints' derates and read back by `make handoff-check` (records in `runs/`).
 
