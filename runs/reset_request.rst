@@ -78,6 +78,27 @@ The change was laid out by a new run of both levels, not an ECO. R9 ran ``make -
      - 0, 417 / 209
      - 0, 417 / 208
 
-The top's port skew misses at the slow corner. The three registers over the limit, ``u_bist.start_q``, ``bist_done`` and ``bist_fail``, hang on one south strip leaf, ``clknet_leaf_61``. The retime stage read that leaf 0.753 ns late on its trial global route and moved its head 0.695 ns earlier, and extraction then puts ``start_q`` at 2.685 ns against a mean register of 3.219 ns. This is the cause already seen in trial T21: the stage's arrivals on its trial route run later than extraction in the south strip, so its moves there go too far. The miss stands in ``signoff/pending``. Every project check passes on R9, and the lane gives SIGNOFF PASS.
+The top's port skew misses at the slow corner. The three registers over the limit, ``u_bist.start_q``, ``bist_done`` and ``bist_fail``, hang on one south strip leaf, ``clknet_leaf_61``. The retime stage read that leaf 0.753 ns late on its trial global route and moved its head, ``wire8000``, from ``clkbuf_4_11_0`` to ``delaybuf_70``, whose arrival is 0.699 ns earlier. Reading both routes again at the retime and route stages shows why the leaf came out 1.158 ns earlier instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, global route (ns)
+     - Retime stage, before the move
+     - Route stage, after the move
+   * - Driver output (``clkbuf_4_11_0``, then ``delaybuf_70``)
+     - 3.117
+     - 2.455
+   * - Head input ``wire8000/A``, and its slew
+     - 3.612, 0.940
+     - 2.603, 0.300
+   * - Head output ``wire8000/X``
+     - 3.966
+     - 2.824
+   * - ``u_bist.start_q`` clock pin
+     - 4.092
+     - 2.934
+
+The head's input wire on the 0.38 pF net of ``clkbuf_4_11_0`` was itself most of the lateness: 0.495 ns of wire and a 940 ps slew that slowed the head by another 0.13 ns. The stage judges a move by the driver's arrival alone and takes the head's input wire as unchanged, so the move removed that delay twice. Extraction then puts ``start_q`` at 2.685 ns against a mean register of 3.219 ns. The miss stands in ``signoff/pending``. Every project check passes on R9, and the lane gives SIGNOFF PASS.
 
 The pictures in ``runs/pictures/`` were drawn from R9's databases with ``make pictures`` after the run.

@@ -8,7 +8,7 @@ The closing run R4 built both levels from an empty build folder at commit dca2ca
 
 R7 and R8 built that flow at one commit, 9efbffa, each from an empty build folder with one `make -j 2 signoff`, one after the other (record "Release 1.1: clean builds R5 to R8"). R7 passed everything, but R8's top missed port skew (0.824 ns at `drain_idle`, limit 0.5 ns) and flat timing (-0.029 ns), because the retime stage moved a south strip clock branch that also clocked `drain_idle`'s register. The retime stage has since kept every sink above the strip at its arrival when it moves a branch (flow/clock_arrivals.tcl).
 
-R9 is the run of record. It built both levels from an empty build folder with one `make -j 2 signoff` at commit 7a0b1a8, in which the register port decides its first request after a core reset on the sample of the sixth `core_clk` edge after the pin (record "Register requests at the core release"). The lane gives SIGNOFF PASS with setup +0.157 ns and hold +0.055 ns. The top gives SIGNOFF OPEN with setup +0.348 ns and hold +0.033 ns: every check passes except port skew of `core_clk` at the slow corner, 0.534 ns at `u_bist.start_q` against a limit of 0.5 ns, which stands in `signoff/pending`. The retime stage moved the clock branch of the self-test pins' three registers in the south strip 0.695 ns earlier, because its trial global route read them 0.753 ns late, while extraction puts them ahead of the mean register. Every project check passes on R9: flat timing (setup +0.057 ns, hold +0.017 ns), the rule check, scan shift through every chain, the four-state check and the insertion delay. So does `make handoff-check`.
+R9 is the run of record. It built both levels from an empty build folder with one `make -j 2 signoff` at commit 7a0b1a8, in which the register port decides its first request after a core reset on the sample of the sixth `core_clk` edge after the pin (record "Register requests at the core release"). The lane gives SIGNOFF PASS with setup +0.157 ns and hold +0.055 ns. The top gives SIGNOFF OPEN with setup +0.348 ns and hold +0.033 ns: every check passes except port skew of `core_clk` at the slow corner, 0.534 ns at `u_bist.start_q` against a limit of 0.5 ns, which stands in `signoff/pending`. The retime stage read the clock leaf of the self-test pins' three registers in the south strip 0.753 ns late and moved its head by the drop in the driver's arrival, about 0.7 ns. On its trial route, though, the head's own input wire took 0.495 ns and slewed 940 ps, and it shrank with the move, so the leaf came 1.16 ns earlier and now leads the mean register. Every project check passes on R9: flat timing (setup +0.057 ns, hold +0.017 ns), the rule check, scan shift through every chain, the four-state check and the insertion delay. So does `make handoff-check`.
 
 Release 1.0 is the commit tagged `v1.0`, built by the release run R1 at the flow of commit 340f3f6 (record "Release 1.0"). **No later release is made, and the design as it stands is not signed off**: R9's top misses port skew, and a release needs two clean builds of one commit that both pass.
 
@@ -84,5 +84,5 @@ Every sign-off miss stands in `signoff/pending` with its figure and cause, and t
 - Mutant survivors that no port test can see are listed with their reasons in the record "Scan shift and four-state checks". The self-test with a failing memory runs in a planted-fault bench of its own, whose probes reach inside the design, so it counts for mutants but not at a release.
 - The hand-off parasitics are the kit's nominal extraction. Sign-off's slow and fast corners scale its capacitances by 1.12 and 0.88.
 - `make handoff-check` passes on R6's, R7's and R9's views. Sign-off reads the flow platform's copy of the cell Liberty (revision 0.1.3) while the flow, flat timing and the views use the kit's (0.1.4), which is 4 to 8 ps slower a gate, so sign-off's setup figures are the more optimistic ones (record "The lane's margin in flat timing"). Flat timing, on the kit's library, passes.
-- The top's port skew and register clock slew move from build to build: port skew 0.184 ns in R4, 0.354 in R6, 0.366 in R7, 0.824 in R8 and 0.534 in R9 (limit 0.5 ns); clock slew 64.5, 117.1, 143.1, 67.6 and 116.0 ps (limit 150 ps). Each clean build meets a different clock tree at the top, since the detailed router does not repeat at the lane and the top is built against the lane's views. R8's and R9's skew misses are traced to the retime stage's branch moves; R7's slew, 7 ps inside its limit, is not traced.
+- The top's port skew and register clock slew move from build to build: port skew 0.184 ns in R4, 0.354 in R6, 0.366 in R7, 0.824 in R8 and 0.534 in R9 (limit 0.5 ns); clock slew 64.5, 117.1, 143.1, 67.6 and 116.0 ps (limit 150 ps). Each clean build meets a different clock tree at the top, since the detailed router does not repeat at the lane and the top is built against the lane's views. R8's and R9's skew misses are traced to the retime stage's branch moves, which it judges by the arrival at the new driver alone and not by the change in the head's input wire; R7's slew, 7 ps inside its limit, is not traced.
 - The clean rebuild's antenna fault came from the lane abstract's open edge, now closed. Why three rounds of diodes left its ratio unchanged was not found; the route and ECO stages now stop on such a net instead of going on.
