@@ -221,7 +221,7 @@ clean:
 # the figures in runs/signoff.csv.
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-lane signoff-top checks xstate scan-shift rules flat-timing insertion-delay
+.PHONY: signoff signoff-lane signoff-top checks xstate scan-shift rules flat-timing insertion-delay antenna-gds
 signoff: signoff-lane signoff-top
 	$(MAKE) --no-print-directory -k checks
 
@@ -234,7 +234,16 @@ signoff-lane: build/pcg_lane/9_final.gds build/pcg_lane/pcg_lane.lef build/hando
 signoff-top: build/nufenen_pcg/9_final.gds build/handoff/nufenen_pcg/done | signoff-lane
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/nufenen_pcg.toml --out build/signoff/nufenen_pcg
 
-checks: xstate scan-shift rules flat-timing insertion-delay
+checks: xstate scan-shift rules flat-timing insertion-delay antenna-gds
+
+# Antenna ratios on each level's GDS with the metal and gates inside the
+# macros, where a diffusion protects a gate only from the layer whose metal
+# joins it (scripts/antenna_gds.py).
+antenna-gds: build/pcg_lane/9_final.gds build/nufenen_pcg/9_final.gds
+	$(PYTHON_EXE) scripts/antenna_gds.py --gds build/pcg_lane/9_final.gds --top pcg_lane \
+	    --work build/pcg_lane/antenna_gds --threads $(THREADS)
+	$(PYTHON_EXE) scripts/antenna_gds.py --gds build/nufenen_pcg/9_final.gds --top nufenen_pcg \
+	    --work build/nufenen_pcg/antenna_gds --threads $(THREADS)
 
 # Timing across the hierarchy, from both levels' final netlists and
 # parasitics as the sign-off runs left them, one session a mode and corner.
