@@ -62,11 +62,49 @@ proc net_pins {block} {
 # T10 and F6); the input paths get the lead above besides.
 set hold_margin [dict get {pcg_lane 0.02 nufenen_pcg 0.07} $level]
 set setup_margin 0.06
+# Slews are judged with a margin of a tenth of each limit, since the nets
+# that the patch routes again are not extracted again here. In run R10 the
+# top's lane input u_lane0/desc_data[26] read 0.2999 ns here against the lane
+# view's 0.30 ns, and 0.3122 ns once the patch had been routed (0.308 ns at
+# sign-off).
+set slew_margin 0.10
+
+# The pins whose slew comes within the margin of their limit, or over it, at
+# any corner. The report lists up to 20,000 pins by slack; one cut off
+# before the slack passes the margin of the largest limit seen stops the run.
+proc slew_misses {margin} {
+    set count 20000
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_count $count -digits 4
+    set report [sta::redirect_string_end]
+    set misses {}
+    set rows 0
+    set largest 0.0
+    set last_slack ""
+    foreach line [split $report "\n"] {
+        if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line -> pin limit slew slack]} {
+            continue
+        }
+        incr rows
+        set largest [expr {max($largest, $limit)}]
+        set last_slack $slack
+        if {$slew > (1.0 - $margin) * $limit && $pin ni $misses} {
+            lappend misses $pin
+        }
+    }
+    if {$rows == 0} {
+        error "eco: the slew report lists no pins"
+    }
+    if {$rows >= $count && $last_slack < $margin * $largest} {
+        error "eco: the slew report ends at slack $last_slack ns, inside the margin of the largest limit, $largest ns"
+    }
+    return $misses
+}
 set hold_misses [expr {[sta::worst_slack_scene [sta::find_scene fast] min] < $hold_margin * 1e-9 \
     || [sta::worst_slack_scene [sta::find_scene slow] min] < $hold_margin * 1e-9}]
 set setup_misses [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < $setup_margin * 1e-9}]
-set slew_misses [sta::max_slew_violation_count]
-puts "eco: $slew_misses pins over their slew limit"
+set slew_misses [llength [slew_misses $slew_margin]]
+puts "eco: $slew_misses pins within [expr {round(100 * $slew_margin)}]% of their slew limit or over it"
 if {!$hold_misses && !$setup_misses && $slew_misses == 0} {
     puts "eco: no endpoint misses, database kept as routed"
     write_db build/$level/8_eco.odb
@@ -86,47 +124,54 @@ global_route -start_incremental
 # table's data pin at 0.610 ns against its limit of 0.595 ns once extracted,
 # although the tree stage had kept a margin of a fifth on its estimates, and
 # repair_design left it as it was on these parasitics. The driver of each
-# pin over its limit is sized up one step instead.
-# A pin still over its limit after one step is sized again, up to three
-# passes: in trial T20 a buffer driving a lane's scan_en went from buf_1 to
-# buf_2 and still slewed 0.363 ns against the lane view's 0.30 ns.
-for {set pass 0} {$pass < 3 && [sta::max_slew_violation_count] > 0} {incr pass} {
-    set sized 0
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set slew_report [sta::redirect_string_end]
-    foreach line [split $slew_report "\n"] {
-        if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-            continue
-        }
-        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
-        set cell [get_cells -of_objects $driver]
-        set master [get_property $cell ref_name]
-        if {![regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
-            error "eco: no larger cell for $master driving $name"
-        }
-        set larger ""
-        foreach step {2 4 8 16} {
-            set candidate $stem[expr {$drive * $step}]
-            if {[get_lib_cells -quiet */$candidate] ne ""} {
-                set larger $candidate
-                break
+# pin within the margin of its limit, or over it, is sized up one step
+# instead. A pin still within the margin after one step is sized again, up
+# to three passes: in trial T20 a buffer driving a lane's scan_en went from
+# buf_1 to buf_2 and still slewed 0.363 ns against the lane view's 0.30 ns.
+# A driver that has no larger size is left as it is while its pins keep
+# under their limit; one over the limit stops the run. The repair runs again
+# after the hold and setup repairs, whose delay cells and sizes change the
+# drivers of some pins.
+proc repair_slews {margin} {
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set sized {}
+        foreach name [slew_misses $margin] {
+            set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+            set cell [get_cells -quiet -of_objects $driver]
+            if {$cell eq "" || [get_full_name $cell] in $sized} {
+                continue
             }
+            set master [get_property $cell ref_name]
+            set larger ""
+            if {[regexp {^(sg13g2_.*_)([0-9]+)$} $master -> stem drive]} {
+                foreach step {2 4 8 16} {
+                    set candidate $stem[expr {$drive * $step}]
+                    if {[get_lib_cells -quiet */$candidate] ne ""} {
+                        set larger $candidate
+                        break
+                    }
+                }
+            }
+            if {$larger eq ""} {
+                puts "eco: no larger cell for $master driving $name"
+                continue
+            }
+            replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+            puts "eco: [get_full_name $cell] sized up from $master to $larger for $name"
+            lappend sized [get_full_name $cell]
         }
-        if {$larger eq ""} {
-            error "eco: no larger cell for $master driving $name"
+        if {[llength $sized] == 0} {
+            break
         }
-        replace_cell $cell [lindex [get_lib_cells */$larger] 0]
-        puts "eco: [get_full_name $cell] sized up from $master to $larger for $name"
-        incr sized
     }
-    if {$sized == 0} {
-        error "eco: [sta::max_slew_violation_count] pins over their slew limit, none found in the report"
+    if {[sta::max_slew_violation_count] > 0} {
+        error "eco: [sta::max_slew_violation_count] pins over their slew limit after repair"
+    }
+    foreach name [slew_misses $margin] {
+        puts "eco: $name is left within the slew margin"
     }
 }
-if {[sta::max_slew_violation_count] > 0} {
-    error "eco: [sta::max_slew_violation_count] pins still over their slew limit after three passes"
-}
+repair_slews $slew_margin
 if {$hold_misses} {
     repair_hold_at_pins eco $hold_margin $setup_margin
 }
@@ -142,6 +187,7 @@ if {$setup_misses} {
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal -skip_pin_swap \
         -skip_buffering -skip_gate_cloning
 }
+repair_slews $slew_margin
 
 # PATCH
 # Unchanged cells are locked while the new, resized and moved ones are

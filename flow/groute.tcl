@@ -34,43 +34,62 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 
 # BLOCK ANTENNAS
-# The lane's abstract carries no antenna areas, so a long top net into a lane
-# input, or from a lane output to a gate of the top, can break the antenna
-# rule in the GDS while check_antennas passes. Each such lane input and each
-# gate that a lane drives gets a diode beside it.
-if {[llength [insts_of_master pcg_lane]] > 0} {
-    set diode [[ord::get_db] findMaster sg13g2_antennanp]
-    set diodes 0
-    foreach lane [insts_of_master pcg_lane] {
-        foreach iterm [$lane getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
+# Each input of a macro got its diode in the place stage (flow/place.tcl).
+# A diode that a repair has left on the driver's side of a buffer is joined
+# to its pin's net again here, and a pin without one gets one beside it.
+# A driver inside the lane may join its pin only through higher metal, so
+# each gate that a lane drives gets a diode beside it too.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set pin_diodes {}
+foreach inst [$block getInsts] {
+    set property [odb::dbStringProperty_find $inst flow_antenna_pin]
+    if {$property ne "NULL"} {
+        dict set pin_diodes [$property getValue] $inst
+    }
+}
+set joined 0
+set added {}
+foreach item [macro_signal_pins] {
+    lassign $item kind iterm net
+    set targets {}
+    if {[$iterm isInputSignal]} {
+        set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[dict exists $pin_diodes $key]} {
+            set input [[dict get $pin_diodes $key] findITerm A]
+            if {[$input getNet] ne $net} {
+                $input disconnect
+                $input connect $net
+                incr joined
             }
-            set targets {}
-            if {[$iterm isInputSignal]} {
-                lappend targets $iterm
-            } elseif {[$iterm isOutputSignal]} {
-                foreach load [$net getITerms] {
-                    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-                        lappend targets $load
-                    }
-                }
-            }
-            foreach target $targets {
-                set inst [odb::dbInst_create $block $diode lane_antenna_$diodes]
-                [$inst findITerm A] connect $net
-                lassign [$target getAvgXY] found x y
-                $inst setLocation $x $y
-                $inst setPlacementStatus PLACED
-                incr diodes
+        } else {
+            lappend targets $iterm
+        }
+    } elseif {$kind eq "lane" && [$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                lappend targets $load
             }
         }
     }
-    detailed_placement -max_displacement {500 800}
-    global_connect
-    puts "route: $diodes diodes beside the lanes' pins and the gates they drive"
+    foreach target $targets {
+        set inst [odb::dbInst_create $block $diode route_antenna_[llength $added]]
+        [$inst findITerm A] connect $net
+        if {[[[$target getInst] getMaster] isBlock]} {
+            lassign [beside_pin $target $diode] x y
+        } else {
+            lassign [$target getAvgXY] found x y
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend added $inst
+    }
 }
+if {[llength $added] > 0} {
+    detailed_placement -max_displacement {500 800}
+    check_placement
+    global_connect
+}
+puts "route: [dict size $pin_diodes] diodes beside macro inputs, $joined joined to their pin's net again, [llength $added] added beside pins and the gates that lanes drive"
 
 # GLOBAL ROUTE
 source flow/route_settings.tcl

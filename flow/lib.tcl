@@ -183,6 +183,59 @@ proc insts_of_master {name} {
     return [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
 }
 
+# The signal pins of every macro, SRAM or lane, as triples of the macro's
+# kind (sram or lane), the pin and its net.
+proc macro_signal_pins {} {
+    set pins {}
+    foreach macro [[ord::get_db_block] getInsts] {
+        set master [$macro getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        set kind [expr {[$master getName] eq "pcg_lane" ? "lane" : "sram"}]
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                lappend pins [list $kind $iterm $net]
+            }
+        }
+    }
+    return $pins
+}
+
+# A site for a cell of the master beside a macro's pin: 4 um outside the
+# macro's edge nearest the pin, on the site and row grid, as the lower left
+# corner in database units.
+proc beside_pin {iterm master} {
+    global rules_row_height
+    set block [ord::get_db_block]
+    set macro_box [[$iterm getInst] getBBox]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set gap [dbu 4.0]
+    set edges [list \
+        [expr {$x - [$macro_box xMin]}] [list [expr {[$macro_box xMin] - $gap - [$master getWidth]}] $y] \
+        [expr {[$macro_box xMax] - $x}] [list [expr {[$macro_box xMax] + $gap}] $y] \
+        [expr {$y - [$macro_box yMin]}] [list $x [expr {[$macro_box yMin] - $gap - [$master getHeight]}]] \
+        [expr {[$macro_box yMax] - $y}] [list $x [expr {[$macro_box yMax] + $gap}]]]
+    set nearest ""
+    foreach {distance point} $edges {
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            lassign $point x y
+        }
+    }
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row [dbu $rules_row_height]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
+    return [list $x $y]
+}
+
 proc snap {value grid} {
     return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }

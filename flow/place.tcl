@@ -61,6 +61,53 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $anchored] bank tie cells set beside their pins"
 
+# MACRO DIODES
+# check_antennas judges a macro's nets by the macro's LEF or abstract. In run
+# R10 two nets into inputs of a lane's memory passed it and broke the rule
+# on the GDS, read with the memory's own metal and gates (ratios 246.1 and
+# 225.3 against 200, make antenna-gds), and the lane's abstract carries its
+# inputs' gate area but not its own wires. So each input of a macro, memory
+# or lane, gets a diode 4 um outside the macro's edge nearest the pin, held
+# there for global placement like the bank ties, so that placement and every
+# repair make room for it. Inserted in the route stage instead, 1,216 of
+# them left the lane 0.27 ns short of setup after the ECO stage, on a path
+# whose cells line the west banks' pin edge (trial T22). Each diode keeps
+# the name of its pin, and the route stage joins it to that pin's net again
+# should a repair have buffered the net between them.
+# A clock pin gets its diode in the route stage, after the tree is built:
+# the tree builder stopped with a segmentation fault in its latency
+# balancing on the diodes beside the lanes' core_clk pins (trial T23).
+set clock_pins {}
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_* || ref_name == pcg_lane" *] {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_clock]} {
+            dict set clock_pins [sta::sta_to_db_pin $pin] 1
+        }
+    }
+}
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes {}
+foreach item [macro_signal_pins] {
+    lassign $item kind iterm net
+    if {![$iterm isInputSignal] || [dict exists $clock_pins $iterm]} {
+        continue
+    }
+    set inst [odb::dbInst_create $block $diode ${kind}_antenna_[dict size $diodes]]
+    [$inst findITerm A] connect $net
+    odb::dbStringProperty_create $inst flow_antenna_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [beside_pin $iterm $diode] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend anchored $inst
+    dict set diodes [$inst getName] $kind
+}
+foreach kind {sram lane} {
+    set number [llength [lsearch -all [dict values $diodes] $kind]]
+    if {$number > 0} {
+        puts "place: $number diodes set beside the ${kind}s' inputs, [dict size $clock_pins] clock pins left to the route stage"
+    }
+}
+
 # GLOBAL PLACEMENT
 # Routability mode stays off at the top, where the lanes' obstructions leave
 # two thirds of the routing tiles without capacity and the placer then loops
