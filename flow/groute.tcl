@@ -34,11 +34,12 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 
 # BLOCK ANTENNAS
-# Each input of a macro got its diode in the place stage (flow/place.tcl).
-# A diode that a repair has left on the driver's side of a buffer is joined
-# to its pin's net again here, and a pin without one gets one beside it.
-# A driver inside the lane may join its pin only through higher metal, so
-# each gate that a lane drives gets a diode beside it too.
+# Each input of a macro but its clock pins got its diode in the place stage
+# (flow/place.tcl). A diode that a repair has left on the driver's side of a
+# buffer is joined to its pin's net again here, and a pin without one, a
+# clock pin among them, gets one beside it. A driver inside the lane may join
+# its pin only through higher metal, so each gate that a lane drives gets a
+# diode beside it too.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set pin_diodes {}
 foreach inst [$block getInsts] {
@@ -49,7 +50,7 @@ foreach inst [$block getInsts] {
 }
 set joined 0
 set added {}
-foreach item [macro_signal_pins] {
+foreach item [macro_signal_pins {SIGNAL CLOCK}] {
     lassign $item kind iterm net
     set targets {}
     if {[$iterm isInputSignal]} {
@@ -120,8 +121,17 @@ repair_timing -setup -setup_margin $setup_margin
 # At the top, the wire repair that follows a removed chain reads every net
 # over a lane as long on the global routes: in run T12 it added 778 buffers
 # for one removed rebuffer, and 40 of them, over the lanes, found no site.
+# In the lane, the chains are removed between two incremental sessions, on
+# the placement estimates, and the level is routed globally again: removing
+# 80 chained rebuffers, 53 of them in one chain, inside the session stopped
+# the stage (out of memory in the parasitics' update, run R11).
 if {$level eq "pcg_lane"} {
-    remove_chained_rebuffers route -global_routing
+    global_route -end_incremental -congestion_report_file build/$level/7_congestion_repair.rpt {*}$congestion_args
+    remove_chained_rebuffers route -placement
+    global_route -congestion_iterations 30 -congestion_report_file build/$level/7_congestion.rpt -verbose \
+        {*}$congestion_args
+    estimate_parasitics -global_routing
+    global_route -start_incremental
 }
 
 # Hold reads up to 0.08 ns better on the global routes than once extracted,

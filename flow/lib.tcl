@@ -183,9 +183,9 @@ proc insts_of_master {name} {
     return [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
 }
 
-# The signal pins of every macro, SRAM or lane, as triples of the macro's
-# kind (sram or lane), the pin and its net.
-proc macro_signal_pins {} {
+# The pins of every macro, SRAM or lane, on nets of the given types, as
+# triples of the macro's kind (sram or lane), the pin and its net.
+proc macro_signal_pins {{types SIGNAL}} {
     set pins {}
     foreach macro [[ord::get_db_block] getInsts] {
         set master [$macro getMaster]
@@ -195,7 +195,7 @@ proc macro_signal_pins {} {
         set kind [expr {[$master getName] eq "pcg_lane" ? "lane" : "sram"}]
         foreach iterm [$macro getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            if {$net ne "NULL" && [$net getSigType] in $types} {
                 lappend pins [list $kind $iterm $net]
             }
         }
@@ -307,8 +307,18 @@ proc remove_chained_rebuffers {stage parasitics} {
     }
     puts "$stage: [llength $chained] chained rebuffers removed"
     if {[llength $chained] > 0} {
-        remove_buffers {*}$chained
+        # One buffer a call, the latest made first, on the parasitics given:
+        # 80 in one call, 53 of them in one chain, stopped the lane's route
+        # stage in the global router's net removal (run R11), and one a call
+        # in that order passed. A name that matches no cell stops the run,
+        # since remove_buffers would then strip every buffer.
         estimate_parasitics $parasitics
+        foreach name [lsort -dictionary -decreasing $chained] {
+            if {[get_cells -quiet $name] eq ""} {
+                error "$stage: chained rebuffer $name not found"
+            }
+            remove_buffers $name
+        }
         repair_design -max_wire_length 250
         repair_timing -setup -setup_margin 0.05 -skip_buffering
     }
