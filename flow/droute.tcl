@@ -103,7 +103,9 @@ puts "route: detailed route took [expr {[clock seconds] - $start}] s"
 # let go only for the pin access of the new diodes.
 set rounds 0
 while {$rounds < 3 && [check_antennas] > 0} {
+    set known [inst_names]
     repair_antennas sg13g2_antennanp -ratio_margin 10
+    legalize_new_cells $known
     foreach net $trunks {
         release_wire $net
     }

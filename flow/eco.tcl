@@ -255,7 +255,9 @@ detailed_route -output_drc build/$level/8_eco_drc.rpt -droute_end_iter $iteratio
 puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
 set rounds 0
 while {$rounds < 3 && [check_antennas] > 0} {
+    set known [inst_names]
     repair_antennas sg13g2_antennanp -ratio_margin 10
+    legalize_new_cells $known
     detailed_route -output_drc build/$level/8_eco_drc.rpt -droute_end_iter $iterations -verbose 1
     incr rounds
 }

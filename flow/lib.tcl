@@ -485,6 +485,35 @@ proc snap_tree_cells {} {
 }
 
 
+# DIODES AFTER DETAILED ROUTING
+# repair_antennas sets its diodes beside the gates without the padding rule:
+# in run R13 one abutted a flop of the lane, and the ECO stage's placement
+# check then stopped on it (DPL-0033). The cells that a repair has added are
+# legalized with the padding while every other cell is locked.
+proc inst_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+proc legalize_new_cells {known} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $known [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    apply_padding
+    detailed_placement -max_displacement {100 40}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+}
+
 # HOLD REPAIR
 # Each pin that misses hold gets its own delay cell, set beside the pin and
 # driving it alone. repair_timing puts one buffer at the driver for all the
