@@ -85,12 +85,42 @@ foreach item [macro_signal_pins {SIGNAL CLOCK}] {
         lappend added $inst
     }
 }
+# A buffer that a repair put in front of a diode alone has no load once the
+# diode is joined to its pin's net: in run R16 max_length6750 was left so at
+# the top, and the detailed router stopped on its output (DRT-0222). Such
+# buffers and inverters are removed, and those that drove only them in turn.
+set dangling 0
+while {1} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+                if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+                    lappend found [list $inst $net]
+                }
+            }
+        }
+    }
+    if {[llength $found] == 0} {
+        break
+    }
+    foreach item $found {
+        lassign $item inst net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr dangling
+    }
+}
 if {[llength $added] > 0} {
     detailed_placement -max_displacement {500 800}
     check_placement
     global_connect
 }
-puts "route: [dict size $pin_diodes] diodes beside macro inputs, $joined joined to their pin's net again, [llength $added] added beside pins and the gates that lanes drive"
+puts "route: [dict size $pin_diodes] diodes beside macro inputs, $joined joined to their pin's net again, [llength $added] added beside pins and the gates that lanes drive, $dangling buffers left without a load removed"
 
 # GLOBAL ROUTE
 source flow/route_settings.tcl
