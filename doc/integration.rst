@@ -346,6 +346,13 @@ Note the following when the check runs on the chip's database:
 - The block is a macro there, so all of its Metal4 counts as the macro's. The block's own figures are those above.
 - Tracks are counted from the database's origin, which is why the block must sit on the 1.92 um grid.
 
+Antennas at the block's edge
+----------------------------
+
+The abstract gives each input pin the gate area of the cells that its net reaches inside the block, and each output the diffusion area of its drivers, but not the block's own wire on those nets, and a driver may join its pin only through a higher metal. A long chip net into an input, or from an output to a gate of the chip, can therefore break the antenna rule in the chip's GDS while an antenna check on the abstract passes. The block treats its own macros so: every input of a memory or a lane has an ``sg13g2_antennanp`` 4 um outside the macro's edge beside the pin, and every gate that a lane drives has one beside it. The chip should do the same for Nufenen-PCG's inputs and for the gates that its outputs drive, before global routing.
+
+``make antenna-gds`` reads each level's GDS with the memories' own metal and gates, and takes a diffusion as protection only from the layer whose metal joins it to the gate. The chip can run it on its own GDS (``scripts/antenna_gds.py --gds CHIP.gds --top CHIP --work DIR``).
+
 Views
 -----
 

@@ -756,9 +756,99 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - sign-off DRC clean (extra rules left out); rule check 0
      - 179,459 (sign-off)
+   * - R10
+     - ``pcg_lane``
+     - clean build: GDS, ECO stage, full sign-off
+     - commit bf143d6 from an empty build folder, default threads (4); GDS with the memories' own metal: ratios 246.1 and 225.3 (limit 200, ``make antenna-gds``)
+     - +0.029 (ECO stage, extracted); +0.158 (sign-off)
+     - 0
+     - +0.019 (ECO stage, extracted, fast); +0.055 (sign-off)
+     - 0
+     - sign-off DRC clean
+     - 409,583 (sign-off)
+   * - R10
+     - ``nufenen_pcg``
+     - clean build: GDS, ECO stage, full sign-off
+     - commit bf143d6 on the lane of R10; sign-off FAIL on slew (``u_lane0/desc_data[26]``, 0.308 ns against 0.30) and OPEN on port skew (0.662 ns)
+     - +0.277 (ECO stage, extracted); +0.337 (sign-off)
+     - 0
+     - +0.064 (ECO stage, extracted, fast); +0.014 (sign-off)
+     - 0
+     - sign-off DRC clean (extra rules left out)
+     - 180,602 (sign-off)
+   * - T22
+     - ``pcg_lane``
+     - trial: route stage to GDS
+     - 1,216 diodes at the banks' inputs inserted in the route stage; GDS with the memories' own metal: no gate over 200
+     - -0.271 (ECO stage, extracted)
+     - -0.968
+     - +0.024 (ECO stage, extracted, fast)
+     - 0
+     - not checked
+     - 360,064
+   * - T23
+     - ``pcg_lane``, ``nufenen_pcg``
+     - trial: placement to GDS (lane), placement and tree (top)
+     - a diode beside every macro input before global placement; GDS with the memories' own metal: no gate over 200; the top's tree builder stopped on the diodes at the lanes' ``core_clk`` pins
+     - -0.069 (lane ECO stage, extracted)
+     - -0.178
+     - +0.023 (lane ECO stage, extracted, fast)
+     - 0
+     - not checked
+     - 365,921 (lane)
+   * - R11, R12
+     - ``pcg_lane``
+     - clean builds, stopped in the route stage
+     - commit 3397454 (clock pins left to the route stage), 4 and 5 threads side by side; 80 chained rebuffers removed in one call ran the stage out of memory (25 and 49 GB)
+     - -0.808 (global route, before repair)
+     - -51.0
+     - not reached
+     - 0
+     - not reached
+     - 366,906
+   * - R13, R14
+     - ``pcg_lane``
+     - clean builds, stopped in the ECO stage
+     - commit cf364e3 (chains removed between two incremental sessions), 4 and 5 threads side by side; a diode of the antenna repair against a flop failed the padding check (DPL-0033)
+     - -0.034 and -0.122 (ECO stage, routed, extracted)
+     - -0.065, -0.325
+     - +0.016, +0.012 (ECO stage, routed, extracted, fast)
+     - 0
+     - not reached
+     - 366,906
+   * - R15
+     - ``pcg_lane``
+     - run of record: GDS, ECO stage, full sign-off with ``--record``
+     - commit 5e99236 from an empty build folder, 4 threads; antenna check on the GDS: no net over 220, one at 212.6
+     - -0.138 (ECO stage, extracted, kit Liberty); +0.045 (sign-off)
+     - -0.444
+     - +0.025 (ECO stage, extracted, fast); +0.063 (sign-off)
+     - 0
+     - sign-off DRC clean; rule check 0
+     - 412,448 (sign-off)
+   * - R15
+     - ``nufenen_pcg``
+     - run of record: GDS, ECO stage, full sign-off with ``--record``, checks
+     - commit 5e99236 on the lane of R15; every sign-off check passes (port skew 0.222 ns); flat timing misses setup by 0.138 ns on 16 endpoints at the slow corner (func, bist)
+     - +0.484 (ECO stage, extracted); +0.449 (sign-off); flat -0.138
+     - 0
+     - +0.070 (ECO stage, extracted, fast); +0.084 (sign-off); flat +0.025
+     - 0
+     - sign-off DRC clean (extra rules left out); rule check 0
+     - 186,382 (sign-off)
+   * - R16
+     - ``pcg_lane``, ``nufenen_pcg``
+     - clean build, stopped in the top's detailed route
+     - commit 5e99236, 5 threads, beside R15; a buffer left without a load by a rejoined diode (DRT-0222)
+     - -0.116 (lane ECO stage, extracted)
+     - -0.324
+     - +0.021 (lane ECO stage, extracted, fast)
+     - 0
+     - not reached
+     - not taken
 
 Synthesis S2 (``synth -noabc``, Q = 6) gives the cell counts: lane 16,612 without buffers and ties (19,404 with its 2,791 tie cells), top 2,638 (3,823). Hold at placement is with ideal clocks and is not judged before the clock tree.
 
 Synthesis S3, with one datapath per bank pair, gives the lane 18,777 cells without buffers and ties (21,759 with them) and 2,469 flops. L6 to L15 and T2 are on S3. The lanes of T1 and earlier runs had the outline 743.04 x 1,379.70 um.
 
-See the records "Lane adders after synthesis" for L1 to L4, "Lane timing repair at placement" for L5, "Lane clock tree and first global route" for C1 and R1, "Lane floorplan for routing" for L6 to L15, "Lane with upright banks" for L16 to L21 and the sign-off runs F3 to F5, "Top to GDS and sign-off" for T3 to T7, "Top against the corrected lane views" for T8 to T10, "Hold margins and the ECO stage" for F6 and the ECO stage, "Rule check: clock trunks and the reserved tracks" for the rule check and F7, "Top clock tree: the read data gate" for T11 and T12, "Release 1.0" for the release run, "Flat timing: the drain's ready sample and the input paths' hold" for F8 and T13 to T15, "Closing run R2" for R2 and R3, "Closing run R4: scan output gates" for T16 and R4, "Self-test flags: paths set by the floorplan" for T17a to T17h, "The lane's margin in flat timing" for T18 and T19, "Hold repair at the pin" for T20, "Release 1.1: clean builds R5 to R8" for R5 to R8 and T21, and "Register requests at the core release" for R9. "Lane first pass to GDS and sign-off" has F1 and F2, and "Scan shift and four-state checks" the project's own checks.
+See the records "Lane adders after synthesis" for L1 to L4, "Lane timing repair at placement" for L5, "Lane clock tree and first global route" for C1 and R1, "Lane floorplan for routing" for L6 to L15, "Lane with upright banks" for L16 to L21 and the sign-off runs F3 to F5, "Top to GDS and sign-off" for T3 to T7, "Top against the corrected lane views" for T8 to T10, "Hold margins and the ECO stage" for F6 and the ECO stage, "Rule check: clock trunks and the reserved tracks" for the rule check and F7, "Top clock tree: the read data gate" for T11 and T12, "Release 1.0" for the release run, "Flat timing: the drain's ready sample and the input paths' hold" for F8 and T13 to T15, "Closing run R2" for R2 and R3, "Closing run R4: scan output gates" for T16 and R4, "Self-test flags: paths set by the floorplan" for T17a to T17h, "The lane's margin in flat timing" for T18 and T19, "Hold repair at the pin" for T20, "Release 1.1: clean builds R5 to R8" for R5 to R8 and T21, "Register requests at the core release" for R9, and "Diodes at macro pins and the ECO stage's slew margin" for R10 to R14, T22 and T23. "Lane first pass to GDS and sign-off" has F1 and F2, and "Scan shift and four-state checks" the project's own checks.
