@@ -80,7 +80,7 @@ R15 built commit 5e99236 from an empty build folder with ``make -j 2 signoff THR
            fail pending/port_skew/*/slow_1p08V_125C/core_clk: nothing fails under the pending row nufenen_pcg:clocks:port_skew/*/slow_1p08V_125C/core_clk: remove the row
    SIGNOFF FAIL nufenen_pcg (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, faults, record
 
-Every check of the top passed; the run failed only on R9's pending row, under which nothing failed, since the top's port skew of ``core_clk`` is 0.222 ns at the slow corner (limit 0.5 ns). The row was removed.
+Every check of the top passed; the run failed only on R9's pending row, under which nothing failed, since the top's port skew of ``core_clk`` is 0.222 ns at the slow corner (limit 0.5 ns). The row was removed, and the top's sign-off run again on R15's build folder against the list as it now stands (``--out build/signoff/nufenen_pcg_rerun``) gives ``SIGNOFF PASS nufenen_pcg: 31 passed; not applicable: frozen, rebuilt, faults``.
 
 .. list-table::
    :header-rows: 1
@@ -140,4 +140,4 @@ The four-state check passed, and so did the shift mode of flat timing. Flat timi
 
 R16 stopped in the top's detailed route: ``Pin max_length6750/X is not visited by any guide`` (DRT-0222). The buffer ``max_length6750`` had been put by the place stage's repair in front of a lane input's diode alone, and the route stage had joined the diode to the lane pin's net, so the buffer was left without a load. The route stage now removes such buffers and inverters, and any that drove only them: 4 at the top on R16's tree database, 23 in the lane on R15's. R15's lane and top carry them, unloaded; sign-off's structure check passed them.
 
-R17 builds commit 5f72ce4, with that removal, from an empty build folder at 6 threads; it had not ended when this was written.
+R17 builds commit 5f72ce4, with that removal, from an empty build folder at 6 threads (``make -j 2 signoff THREADS=6 SIGNOFF_THREADS=6``). Its route stages removed 23 such buffers in the lane and 4 at the top. The lane gives ``SIGNOFF PASS pcg_lane: 29 passed`` with setup +0.037 ns and hold +0.056 ns (ECO stage, extracted: -0.144 ns on the kit's Liberty), and the top reached GDS with +0.107 ns setup and +0.064 ns hold on the ECO stage's extracted routes, its slew margin finding no pin. The top's sign-off had not ended when this was written, so commit 5f72ce4 has no full build yet.

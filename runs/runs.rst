@@ -846,9 +846,19 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - not reached
      - not taken
+   * - R17
+     - ``pcg_lane``, ``nufenen_pcg``
+     - clean build: GDS, ECO stage, lane sign-off (the top's sign-off had not ended when recorded)
+     - commit 5f72ce4 (buffers left without a load removed), 6 threads; lane SIGNOFF PASS
+     - lane -0.144 (ECO stage, extracted), +0.037 (sign-off); top +0.107 (ECO stage, extracted)
+     - lane -0.481, top 0
+     - lane +0.020 (ECO stage, extracted, fast), +0.056 (sign-off); top +0.064 (ECO stage, extracted, fast)
+     - 0
+     - lane sign-off DRC clean
+     - 412,183 (lane, sign-off)
 
 Synthesis S2 (``synth -noabc``, Q = 6) gives the cell counts: lane 16,612 without buffers and ties (19,404 with its 2,791 tie cells), top 2,638 (3,823). Hold at placement is with ideal clocks and is not judged before the clock tree.
 
 Synthesis S3, with one datapath per bank pair, gives the lane 18,777 cells without buffers and ties (21,759 with them) and 2,469 flops. L6 to L15 and T2 are on S3. The lanes of T1 and earlier runs had the outline 743.04 x 1,379.70 um.
 
-See the records "Lane adders after synthesis" for L1 to L4, "Lane timing repair at placement" for L5, "Lane clock tree and first global route" for C1 and R1, "Lane floorplan for routing" for L6 to L15, "Lane with upright banks" for L16 to L21 and the sign-off runs F3 to F5, "Top to GDS and sign-off" for T3 to T7, "Top against the corrected lane views" for T8 to T10, "Hold margins and the ECO stage" for F6 and the ECO stage, "Rule check: clock trunks and the reserved tracks" for the rule check and F7, "Top clock tree: the read data gate" for T11 and T12, "Release 1.0" for the release run, "Flat timing: the drain's ready sample and the input paths' hold" for F8 and T13 to T15, "Closing run R2" for R2 and R3, "Closing run R4: scan output gates" for T16 and R4, "Self-test flags: paths set by the floorplan" for T17a to T17h, "The lane's margin in flat timing" for T18 and T19, "Hold repair at the pin" for T20, "Release 1.1: clean builds R5 to R8" for R5 to R8 and T21, "Register requests at the core release" for R9, and "Diodes at macro pins and the ECO stage's slew margin" for R10 to R14, T22 and T23. "Lane first pass to GDS and sign-off" has F1 and F2, and "Scan shift and four-state checks" the project's own checks.
+See the records "Lane adders after synthesis" for L1 to L4, "Lane timing repair at placement" for L5, "Lane clock tree and first global route" for C1 and R1, "Lane floorplan for routing" for L6 to L15, "Lane with upright banks" for L16 to L21 and the sign-off runs F3 to F5, "Top to GDS and sign-off" for T3 to T7, "Top against the corrected lane views" for T8 to T10, "Hold margins and the ECO stage" for F6 and the ECO stage, "Rule check: clock trunks and the reserved tracks" for the rule check and F7, "Top clock tree: the read data gate" for T11 and T12, "Release 1.0" for the release run, "Flat timing: the drain's ready sample and the input paths' hold" for F8 and T13 to T15, "Closing run R2" for R2 and R3, "Closing run R4: scan output gates" for T16 and R4, "Self-test flags: paths set by the floorplan" for T17a to T17h, "The lane's margin in flat timing" for T18 and T19, "Hold repair at the pin" for T20, "Release 1.1: clean builds R5 to R8" for R5 to R8 and T21, "Register requests at the core release" for R9, and "Diodes at macro pins and the ECO stage's slew margin" for R10 to R17, T22 and T23. "Lane first pass to GDS and sign-off" has F1 and F2, and "Scan shift and four-state checks" the project's own checks.

@@ -12,11 +12,11 @@ R9 built both levels from an empty build folder at commit 7a0b1a8, in which the 
 
 A clean build of commit bf143d6 on another machine, and R10 here, failed the top's sign-off on a lane input's slew (R10: `u_lane0/desc_data[26]`, 0.308 ns against the lane view's 0.30 ns), and their lane GDS broke the antenna rule on two nets into a memory (R10: ratios 246.1 and 225.3 against 200) when read with the memory's own metal and gates, which sign-off's antenna check does not see. The flow now sets a diode beside every macro input before global placement, gives clock pins theirs after the tree, and its ECO stage sizes the driver of every pin within a tenth of its slew limit (record "Diodes at macro pins and the ECO stage's slew margin"). `make antenna-gds`, part of `make checks`, stands in for what sign-off's antenna check cannot see.
 
-R15 is the run of record. It built both levels from an empty build folder with one `make -j 2 signoff` at the default 4 threads, at commit 5e99236. The lane gives SIGNOFF PASS with setup +0.045 ns and hold +0.063 ns, less setup margin than R10's lane (+0.158 ns) with the diodes and the changed route stage. The top passes every check, with setup +0.449 ns, hold +0.084 ns and port skew of `core_clk` 0.222 ns at the slow corner. Its run ended SIGNOFF FAIL only because the pending list still held R9's port skew row, under which nothing failed; the row is removed. `make antenna-gds` passes at both levels: the lane has one net at 212.6, which stands, and the top has no gate of its own over 200. Of the project's checks, the four-state check, scan shift through all 4 and 20 chains, the rule check (0 at both levels), the insertion delay (0.82 to 3.78 ns) and flat hold pass, but **flat timing misses setup at the slow corner by 0.138 ns on 16 endpoints**: it reads the cells with the kit's Liberty, 4 to 8 ps slower a gate than sign-off's, and the lane's add-rotate-xor generator reads -0.077 to -0.138 ns there on four endpoints, which matches four in each lane. The miss stands in `signoff/pending`.
+R15 is the run of record. It built both levels from an empty build folder with one `make -j 2 signoff` at the default 4 threads, at commit 5e99236. The lane gives SIGNOFF PASS with setup +0.045 ns and hold +0.063 ns, less setup margin than R10's lane (+0.158 ns) with the diodes and the changed route stage. The top passes every check, with setup +0.449 ns, hold +0.084 ns and port skew of `core_clk` 0.222 ns at the slow corner. Its run ended SIGNOFF FAIL only because the pending list still held R9's port skew row, under which nothing failed. The row is removed, and the top's sign-off run again on R15's build folder against the list as it now stands gives SIGNOFF PASS, 31 passed. `make antenna-gds` passes at both levels: the lane has one net at 212.6, which stands, and the top has no gate of its own over 200. Of the project's checks, the four-state check, scan shift through all 4 and 20 chains, the rule check (0 at both levels), the insertion delay (0.82 to 3.78 ns) and flat hold pass, but **flat timing misses setup at the slow corner by 0.138 ns on 16 endpoints**: it reads the cells with the kit's Liberty, 4 to 8 ps slower a gate than sign-off's, and the lane's add-rotate-xor generator reads -0.077 to -0.138 ns there on four endpoints, which matches four in each lane. The miss stands in `signoff/pending`.
 
-The last commit removes, in the route stage, buffers that a repair had put in front of a diode alone and that have no load once the diode is joined to its pin's net: R16, a clean build of commit 5e99236 at 5 threads, stopped in the top's detailed route on such a buffer (DRT-0222).
+Commit 5f72ce4 removes, in the route stage, buffers that a repair had put in front of a diode alone and that have no load once the diode is joined to its pin's net: R16, a clean build of commit 5e99236 at 5 threads, stopped in the top's detailed route on such a buffer (DRT-0222).
 
-R17 builds the last commit from an empty build folder at 6 threads; it had not ended when this was written.
+R17 builds commit 5f72ce4 from an empty build folder at 6 threads. Its lane gives SIGNOFF PASS with setup +0.037 ns and hold +0.056 ns, and its top reached GDS with setup +0.107 ns and hold +0.064 ns on the ECO stage's extracted routes; the top's sign-off had not ended when this was written, so commit 5f72ce4 has no full build yet.
 
 Release 1.0 is the commit tagged `v1.0`, built by the release run R1 at the flow of commit 340f3f6 (record "Release 1.0"). **No later release is made**: a release needs two clean builds of one commit that both pass, R15 is one build of commit 5e99236, and the last commit's flow has not been built twice.
 
@@ -93,7 +93,7 @@ Every sign-off miss stands in `signoff/pending` with its figure and cause, and t
 - Mutant survivors that no port test can see are listed with their reasons in the record "Scan shift and four-state checks". The self-test with a failing memory runs in a planted-fault bench of its own, whose probes reach inside the design, so it counts for mutants but not at a release.
 - The hand-off parasitics are the kit's nominal extraction. Sign-off's slow and fast corners scale its capacitances by 1.12 and 0.88.
 - `make handoff-check` passes on R6's, R7's and R9's views. Sign-off reads the flow platform's copy of the cell Liberty (revision 0.1.3) while the flow, flat timing and the views use the kit's (0.1.4), which is 4 to 8 ps slower a gate, so sign-off's setup figures are the more optimistic ones (record "The lane's margin in flat timing"). Flat timing, on the kit's library, passes.
-- The top's port skew and register clock slew move from build to build: port skew 0.184 ns in R4, 0.354 in R6, 0.366 in R7, 0.824 in R8 and 0.534 in R9 (limit 0.5 ns); clock slew 64.5, 117.1, 143.1, 67.6 and 116.0 ps (limit 150 ps). Each clean build meets a different clock tree at the top, since the detailed router does not repeat at the lane and the top is built against the lane's views. R8's and R9's skew misses are traced to the retime stage's branch moves, which it judges by the arrival at the new driver alone and not by the change in the head's input wire; R7's slew, 7 ps inside its limit, is not traced.
+- The top's port skew and register clock slew move from build to build: port skew 0.184 ns in R4, 0.354 in R6, 0.366 in R7, 0.824 in R8, 0.534 in R9, 0.662 in R10 and 0.222 in R15 (limit 0.5 ns); clock slew 64.5, 117.1, 143.1, 67.6, 116.0 and, in R15, 105.9 ps (limit 150 ps). Each clean build meets a different clock tree at the top, since the detailed router does not repeat at the lane and the top is built against the lane's views. R8's and R9's skew misses are traced to the retime stage's branch moves, which it judges by the arrival at the new driver alone and not by the change in the head's input wire; R7's slew, 7 ps inside its limit, is not traced.
 - Sign-off's antenna check reads the memories and the lanes through their LEF and abstracts, so it does not see a memory's own metal and gates, nor a driver that joins its net only through a higher metal. `make antenna-gds` stands in for that part: it runs a copy of the kit's antenna deck, made at run time, on each level's GDS, in which a diffusion protects a gate only from the layer whose metal joins it. It passes a gate whose ratio is above the limit of 200 but within 220 and lists it. It is not part of CI, since the top's run takes about 13 minutes.
 - The route stage's global routing of the lane is made twice: its chained rebuffers are removed between two incremental sessions, one a call, because 80 of them removed in one call inside a session ran the stage out of memory (R11, R12). Why the setup repair strings 53 rebuffers in one chain was not traced.
 - The ECO stage's slew margin of a tenth covers the routes of its own patch, which it does not extract again. The margin was set from R10's figures (0.2999 to 0.3122 ns on one pin) and has no wider basis.
