@@ -61,7 +61,12 @@ proc net_pins {block} {
 # input paths up to 0.06 ns worse than the top's own extracted timing (runs
 # T10 and F6); the input paths get the lead above besides.
 set hold_margin [dict get {pcg_lane 0.02 nufenen_pcg 0.07} $level]
-set setup_margin 0.06
+# The lane's setup is repaired to 0.15 ns: flat timing reads the lane's paths
+# on the same cell library as this stage, and the lane's routes differ from
+# build to build (0.09 ns of setup between runs R13 and R14). Its sizing
+# reached +0.126 ns against this margin where the margin of 0.06 ns gave
+# +0.089 ns (trial T30 on the routes of trial T25, extracted).
+set setup_margin [dict get {pcg_lane 0.15 nufenen_pcg 0.06} $level]
 # Slews are judged with a margin of a tenth of each limit, since the nets
 # that the patch routes again are not extracted again here. In run R10 the
 # top's lane input u_lane0/desc_data[26] read 0.2999 ns here against the lane

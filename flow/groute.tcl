@@ -183,10 +183,15 @@ if {$level eq "nufenen_pcg"} {
 
 # ANTENNAS
 # A first pass over a congested route skips the repair, whose incremental
-# routing of a congested level takes tens of minutes a round.
+# routing of a congested level takes tens of minutes a round. The diodes it
+# adds are legalized with the padding rule while every other cell is locked:
+# in trial T28 one of 21 abutted a padded cell and the placement check below
+# stopped on it (DPL-0033).
 set stage_start [clock seconds]
 if {$congestion_args eq {}} {
+    set known [inst_names]
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    legalize_new_cells $known
 }
 check_placement
 check_antennas -report_file build/$level/7_antenna_global.rpt

@@ -55,8 +55,16 @@ opt
 setundef -zero
 
 # GATES
-# ABC's default script leaves slow logic in this kit. This one balances the
-# logic, maps it for delay against the period and sizes the gates.
+# ABC's default script leaves slow logic in this kit. The top's script
+# balances the logic, maps it for delay against the period and sizes the
+# gates. ABC's own timing puts the critical path far past the period (20 ns
+# for the lane), so -D has no effect, and its rewriting step dc2 folds the
+# carry trees of the other cones back into chains: the lane's first key
+# injection, a slot select and a 32-bit add, came out 36 gates deep, and its
+# routed path missed setup at the slow corner on the kit's cell library
+# (-0.144 ns in run R17). The lane is mapped on structural choices by the
+# delay mapper (&dch, &nf) instead, which keeps that cone 19 gates deep, with
+# 2,877 fewer gates (trial T25).
 set no_gates {sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate*}
 set gate_args {}
 foreach cell $no_gates {
@@ -67,8 +75,11 @@ set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6.0"
 close $constraints
-abc -liberty $cell_lib {*}$gate_args -constr $out/abc.constr -D $period_ps \
-    -script "+strash;dc2;balance;dch;map {D} -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+set gate_script [dict get {
+    pcg_lane "+strash;&get -n;&st;&dch;&nf {D};&put;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+    nufenen_pcg "+strash;dc2;balance;dch;map {D} -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+} $level]
+abc -liberty $cell_lib {*}$gate_args -constr $out/abc.constr -D $period_ps -script $gate_script
 splitnets
 opt_clean -purge
 
