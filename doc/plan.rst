@@ -316,6 +316,8 @@ The height follows from the banks. Each column holds two banks at y = 3.78 and 7
 - Placeable area at 47%: 690,300 um2. The rows are 1,409.94 um tall, so the region is 489.6 um wide.
 - Two columns of 0.96 + 136.97 + 3.0 um and the region give ``w`` = 769.92 um on the site grid. The 3 um halo keeps 1.8 um of p-well between the cells' n-wells and the banks'. The rows hold 687,600 um2, so the lane starts at 47.2% (run F4).
 
+The outline stays as derived. The lane's gates are now mapped by ABC's delay mapper, which gives 15,900 cells without buffers and ties and a starting utilization of 46.9% (run R18; record "Lane gate mapping and the ECO stage's setup margin").
+
 The lane pitch ``w + c`` must be a whole number of TopMetal1 strap pitches (46.08 um, 24 reserved-track pitches of 1.92 um), so that straps and reserved tracks line up in every lane. A pitch of 18 straps (829.44 um) leaves channels of ``c`` = 59.52 um.
 
 The descriptor, self-test, clock, reset and lane number pins lie on the north edge within the first 105 um of the logic region, because in the east lane the top's keep-out covers the north edge from 257.6 um on. The drain and scan pins lie on the south edge over the logic region. The generator, queue and issuer sit in the north of the region and the accumulate datapaths along the banks. Each constant pin of a bank has its own tie cell, set beside the pin for global placement. The outline is derived at the queue depth Q = 6 that the first synthesis set and is fixed at RTL freeze from the final netlist.

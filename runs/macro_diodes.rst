@@ -136,7 +136,7 @@ The project's checks on R15 (run from its build folder after the sign-off runs):
    antenna-gds pcg_lane: 2 gates flagged, 2 within 220 stand, 0 fail
    antenna-gds nufenen_pcg: 2 gates flagged, 2 within 220 stand, 0 fail
 
-The four-state check passed, and so did the shift mode of flat timing. Flat timing misses setup at the slow corner: it reads the cells with the kit's Liberty (revision 0.1.4), 4 to 8 ps slower a gate than the flow platform's copy that sign-off reads, and the lane's own ECO stage reads its four endpoints ``u_arx.first_injection[59:62]`` at -0.077 to -0.138 ns on that library, which matches four endpoints in each of the four lanes. The miss stands in the pending list under ``flat_timing``.
+The four-state check passed, and so did the shift mode of flat timing. Flat timing misses setup at the slow corner: it reads the cells with the kit's Liberty (revision 0.1.4), 4 to 8 ps slower a gate than the flow platform's copy that sign-off reads, and the lane's own ECO stage reads its four endpoints ``u_arx.first_injection[59:62]`` at -0.077 to -0.138 ns on that library, which matches four endpoints in each of the four lanes. The miss stood in the pending list under ``flat_timing`` until the lane's gate mapping changed (record "Lane gate mapping and the ECO stage's setup margin"; run R18 passes flat timing with +0.114 ns).
 
 R16 stopped in the top's detailed route: ``Pin max_length6750/X is not visited by any guide`` (DRT-0222). The buffer ``max_length6750`` had been put by the place stage's repair in front of a lane input's diode alone, and the route stage had joined the diode to the lane pin's net, so the buffer was left without a load. The route stage now removes such buffers and inverters, and any that drove only them: 4 at the top on R16's tree database, 23 in the lane on R15's. R15's lane and top carry them, unloaded; sign-off's structure check passed them.
 

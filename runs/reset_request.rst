@@ -101,4 +101,4 @@ The top's port skew misses at the slow corner. The three registers over the limi
 
 The head's input wire on the 0.38 pF net of ``clkbuf_4_11_0`` was itself most of the lateness: 0.495 ns of wire and a 940 ps slew that slowed the head by another 0.13 ns. The stage judges a move by the driver's arrival alone and takes the head's input wire as unchanged, so the move removed that delay twice. Extraction then puts ``start_q`` at 2.685 ns against a mean register of 3.219 ns. The miss stands in ``signoff/pending``. Every project check passes on R9, and the lane gives SIGNOFF PASS.
 
-The pictures in ``runs/pictures/`` were drawn from R9's databases with ``make pictures`` after the run.
+The pictures in ``runs/pictures/`` were drawn from R9's databases with ``make pictures`` after the run, and later replaced by those of R18 (record "Lane gate mapping and the ECO stage's setup margin").

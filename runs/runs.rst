@@ -856,9 +856,91 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - lane sign-off DRC clean
      - 412,183 (lane, sign-off)
+   * - T25
+     - ``pcg_lane``
+     - trial: to the ECO stage
+     - lane gates mapped by ``&dch; &nf``, 15,900 cells without buffers and ties, starting utilization 46.9%
+     - -0.223 (placement); -0.195 (route stage); +0.089 (ECO stage, extracted, kit Liberty)
+     - -0.498 (route stage); 0 (ECO stage)
+     - +0.020 (ECO stage, extracted, fast)
+     - 0
+     - 0 (detailed route and ECO stage)
+     - 362,410
+   * - T26
+     - ``pcg_lane``
+     - trial: route stage
+     - lane gates mapped by ``dch; map -B 0.9``, 19,948 cells, starting utilization 48.8%
+     - -0.034 (placement); -0.328 (route stage)
+     - -0.590 (route stage)
+     - +0.041 (route stage, fast)
+     - 0
+     - not routed
+     - 373,512
+   * - T27
+     - ``pcg_lane``
+     - trial: stopped in the route stage
+     - lane gates mapped by ``&dch -f; &nf``, 15,868 cells, starting utilization 47.0%; global route congested (GRT-0116)
+     - +0.108 (placement)
+     - not reached
+     - not reached
+     - 2 (Metal4)
+     - not routed
+     - 363,980
+   * - T28
+     - ``pcg_lane``
+     - trial: route stage, twice
+     - lane gates mapped by ``&nf`` without choices, 18,955 cells, starting utilization 51.2%; the route stage stopped on a diode of its global antenna repair (DPL-0033), and passed with the diodes legalized
+     - +0.122 (placement); -0.016 (route stage)
+     - -0.017 (route stage)
+     - +0.029 (route stage, fast)
+     - 0
+     - not routed
+     - 395,517
+   * - T29
+     - ``pcg_lane``
+     - trial: to the ECO stage
+     - the add-rotate-xor generator's cells mapped by ``&dch; &nf``, the rest by the top's script, 18,975 cells, starting utilization 49.0%
+     - +0.161 (placement); -0.088 (route stage); +0.048 (ECO stage, extracted, kit Liberty)
+     - -0.281 (route stage); 0 (ECO stage)
+     - +0.021 (ECO stage, extracted, fast)
+     - 0
+     - 0 (detailed route and ECO stage)
+     - 376,374
+   * - T30
+     - ``pcg_lane``
+     - trial: ECO stage on T25's detailed route
+     - the ECO stage repairs setup to 0.15 ns (0.06 before); 32 cells new or resized, 77 nets routed again
+     - +0.126 (ECO stage, extracted, kit Liberty)
+     - 0
+     - +0.020 (ECO stage, extracted, fast)
+     - 0
+     - 0 (ECO stage)
+     - 362,410 (T25)
+   * - R18
+     - ``pcg_lane``
+     - run of record: GDS, ECO stage, full sign-off with ``--record``
+     - commit 24ad59e from an empty build folder, 4 threads; lane gates mapped by ``&dch; &nf``, ECO stage setup margin 0.15 ns; antenna check on the GDS: no gate over 200
+     - -0.223 (placement); -0.195 (route stage); +0.114 (ECO stage, extracted, kit Liberty); +0.243 (sign-off)
+     - -0.498 (route stage); 0
+     - +0.023 (ECO stage, extracted, fast); +0.057 (sign-off)
+     - 0
+     - sign-off DRC clean; rule check 0
+     - 406,563 (sign-off)
+   * - R18
+     - ``nufenen_pcg``
+     - run of record: GDS, ECO stage, full sign-off with ``--record``, checks
+     - commit 24ad59e on the lane of R18; every sign-off check passes (port skew 0.478 ns); every project check passes, flat timing setup +0.114 ns at the slow corner
+     - +0.125 (route stage); +0.377 (ECO stage, extracted); +0.570 (sign-off); flat +0.114
+     - 0
+     - +0.069 (ECO stage, extracted, fast); +0.063 (sign-off); flat +0.024
+     - 0
+     - sign-off DRC clean (extra rules left out); rule check 0
+     - 184,726 (sign-off)
 
 Synthesis S2 (``synth -noabc``, Q = 6) gives the cell counts: lane 16,612 without buffers and ties (19,404 with its 2,791 tie cells), top 2,638 (3,823). Hold at placement is with ideal clocks and is not judged before the clock tree.
 
 Synthesis S3, with one datapath per bank pair, gives the lane 18,777 cells without buffers and ties (21,759 with them) and 2,469 flops. L6 to L15 and T2 are on S3. The lanes of T1 and earlier runs had the outline 743.04 x 1,379.70 um.
 
-See the records "Lane adders after synthesis" for L1 to L4, "Lane timing repair at placement" for L5, "Lane clock tree and first global route" for C1 and R1, "Lane floorplan for routing" for L6 to L15, "Lane with upright banks" for L16 to L21 and the sign-off runs F3 to F5, "Top to GDS and sign-off" for T3 to T7, "Top against the corrected lane views" for T8 to T10, "Hold margins and the ECO stage" for F6 and the ECO stage, "Rule check: clock trunks and the reserved tracks" for the rule check and F7, "Top clock tree: the read data gate" for T11 and T12, "Release 1.0" for the release run, "Flat timing: the drain's ready sample and the input paths' hold" for F8 and T13 to T15, "Closing run R2" for R2 and R3, "Closing run R4: scan output gates" for T16 and R4, "Self-test flags: paths set by the floorplan" for T17a to T17h, "The lane's margin in flat timing" for T18 and T19, "Hold repair at the pin" for T20, "Release 1.1: clean builds R5 to R8" for R5 to R8 and T21, "Register requests at the core release" for R9, and "Diodes at macro pins and the ECO stage's slew margin" for R10 to R17, T22 and T23. "Lane first pass to GDS and sign-off" has F1 and F2, and "Scan shift and four-state checks" the project's own checks.
+Synthesis S4, the lane's gates mapped by ``&dch; &nf`` (commit 24ad59e), gives the lane 15,900 cells without buffers and ties (18,882 with them) and the same 2,469 flops. T25, T30 and R18 are on S4; T26 to T29 each have a mapping of their own.
+
+See the records "Lane adders after synthesis" for L1 to L4, "Lane timing repair at placement" for L5, "Lane clock tree and first global route" for C1 and R1, "Lane floorplan for routing" for L6 to L15, "Lane with upright banks" for L16 to L21 and the sign-off runs F3 to F5, "Top to GDS and sign-off" for T3 to T7, "Top against the corrected lane views" for T8 to T10, "Hold margins and the ECO stage" for F6 and the ECO stage, "Rule check: clock trunks and the reserved tracks" for the rule check and F7, "Top clock tree: the read data gate" for T11 and T12, "Release 1.0" for the release run, "Flat timing: the drain's ready sample and the input paths' hold" for F8 and T13 to T15, "Closing run R2" for R2 and R3, "Closing run R4: scan output gates" for T16 and R4, "Self-test flags: paths set by the floorplan" for T17a to T17h, "The lane's margin in flat timing" for T18 and T19, "Hold repair at the pin" for T20, "Release 1.1: clean builds R5 to R8" for R5 to R8 and T21, "Register requests at the core release" for R9, "Diodes at macro pins and the ECO stage's slew margin" for R10 to R17, T22 and T23, and "Lane gate mapping and the ECO stage's setup margin" for T25 to T30 and R18. "Lane first pass to GDS and sign-off" has F1 and F2, and "Scan shift and four-state checks" the project's own checks.
