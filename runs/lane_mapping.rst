@@ -217,3 +217,20 @@ After the ECO stage the lane's worst endpoints by class are the generator's roun
 The top's port skew, 0.478 ns, is 0.022 ns inside its limit; R15's top had 0.222 ns. The top's tree meets a new lane at each build.
 
 The pictures in ``runs/pictures/`` are drawn from R18's databases with ``make pictures`` after the run.
+
+Run R19
+-------
+
+R19 built commit 24ad59e again, in a fresh clone with an empty build folder, the same way, from 09:58. Its lane's detailed route differs again (+0.001 ns extracted) and its ECO stage ends at +0.115 ns. Both levels give SIGNOFF PASS: the lane with setup +0.232 ns and hold +0.054 ns, the top with setup +0.344 ns, hold +0.096 ns and port skew 0.482 ns. The four-state check, scan shift (4 and 20 chains), the rule check (0 and 0, 374 and 215 trunk nets) and the insertion delay (0.821 to 3.931 ns) pass, and the antenna check on the GDS fails no gate: two gates of the lane at 200.3 and two of the top at 200.5 stand. ``make`` ended at 11:41 with the miss below. Timing across the hierarchy misses:
+
+.. code-block:: text
+
+   FAIL  func slow setup: worst slack -0.123 ns, 8 endpoints below zero
+   FAIL  bist slow setup: worst slack -0.123 ns, 8 endpoints below zero
+
+The 8 endpoints are recovery checks, not the lanes' own paths (the ``core_clk`` group reads +0.115 ns at ``u_arx.g_stage[5]``): the lane reset from the top's ``u_reset.g_lane_reset[3].released`` runs 2.2 ns over the top to lane 3's ``core_rst_n`` and 3.7 ns through the lane's reset tree to ``u_accumulate.clear_row``. The same path reads +0.610 ns in R15 and +0.271 ns in R18. Two causes meet:
+
+- The top's tree clocks that register 3.769 ns after the edge in R19, 3.154 ns in R18 and 3.404 ns in R15; it hangs on a long branch (``max_length8075``, 0.213 ns, then its leaf buffer, 0.285 ns).
+- The lane's timing view gives ``core_rst_n`` a setup constraint of 2.138 ns (R19). Timed flat, the pin needs about 2.58 ns: 3.70 ns of reset tree and 0.358 ns of recovery time against 1.48 ns of the lane's own clock tree. The top's sign-off, which reads the view, passes the path at +0.344 ns; the view is optimistic by 0.427 ns in R15, 0.458 ns in R18 and 0.467 ns in R19 (the top's slack on ``u_lane3/core_rst_n`` less flat timing's). Why the view's reset arc is short was not traced; ``make handoff-check`` compares the views with the lane's own timer and passed on R18's views.
+
+Nothing was changed for this miss. It stands in the pending list under ``flat_timing``.

@@ -936,6 +936,16 @@ One row per run that decided something. Slack is at the slow corner for setup an
      - 0
      - sign-off DRC clean (extra rules left out); rule check 0
      - 184,726 (sign-off)
+   * - R19
+     - ``pcg_lane``, ``nufenen_pcg``
+     - clean build: full sign-off at both levels, checks
+     - commit 24ad59e again, from an empty build folder in a fresh clone, 4 threads; both levels SIGNOFF PASS (port skew 0.482 ns); flat timing misses setup by 0.123 ns on 8 recovery endpoints of lane 3's reset at the slow corner (func, bist)
+     - lane +0.115 (ECO stage, extracted, kit Liberty), +0.232 (sign-off); top +0.298 (ECO stage, extracted), +0.344 (sign-off); flat -0.123
+     - 0 (sign-off)
+     - lane +0.054, top +0.096 (sign-off); flat +0.024
+     - 0
+     - sign-off DRC clean (top: extra rules left out); rule check 0
+     - 406,553 (lane, sign-off); 184,292 (top, sign-off)
 
 Synthesis S2 (``synth -noabc``, Q = 6) gives the cell counts: lane 16,612 without buffers and ties (19,404 with its 2,791 tie cells), top 2,638 (3,823). Hold at placement is with ideal clocks and is not judged before the clock tree.
 
@@ -943,4 +953,4 @@ Synthesis S3, with one datapath per bank pair, gives the lane 18,777 cells witho
 
 Synthesis S4, the lane's gates mapped by ``&dch; &nf`` (commit 24ad59e), gives the lane 15,900 cells without buffers and ties (18,882 with them) and the same 2,469 flops. T25, T30 and R18 are on S4; T26 to T29 each have a mapping of their own.
 
-See the records "Lane adders after synthesis" for L1 to L4, "Lane timing repair at placement" for L5, "Lane clock tree and first global route" for C1 and R1, "Lane floorplan for routing" for L6 to L15, "Lane with upright banks" for L16 to L21 and the sign-off runs F3 to F5, "Top to GDS and sign-off" for T3 to T7, "Top against the corrected lane views" for T8 to T10, "Hold margins and the ECO stage" for F6 and the ECO stage, "Rule check: clock trunks and the reserved tracks" for the rule check and F7, "Top clock tree: the read data gate" for T11 and T12, "Release 1.0" for the release run, "Flat timing: the drain's ready sample and the input paths' hold" for F8 and T13 to T15, "Closing run R2" for R2 and R3, "Closing run R4: scan output gates" for T16 and R4, "Self-test flags: paths set by the floorplan" for T17a to T17h, "The lane's margin in flat timing" for T18 and T19, "Hold repair at the pin" for T20, "Release 1.1: clean builds R5 to R8" for R5 to R8 and T21, "Register requests at the core release" for R9, "Diodes at macro pins and the ECO stage's slew margin" for R10 to R17, T22 and T23, and "Lane gate mapping and the ECO stage's setup margin" for T25 to T30 and R18. "Lane first pass to GDS and sign-off" has F1 and F2, and "Scan shift and four-state checks" the project's own checks.
+See the records "Lane adders after synthesis" for L1 to L4, "Lane timing repair at placement" for L5, "Lane clock tree and first global route" for C1 and R1, "Lane floorplan for routing" for L6 to L15, "Lane with upright banks" for L16 to L21 and the sign-off runs F3 to F5, "Top to GDS and sign-off" for T3 to T7, "Top against the corrected lane views" for T8 to T10, "Hold margins and the ECO stage" for F6 and the ECO stage, "Rule check: clock trunks and the reserved tracks" for the rule check and F7, "Top clock tree: the read data gate" for T11 and T12, "Release 1.0" for the release run, "Flat timing: the drain's ready sample and the input paths' hold" for F8 and T13 to T15, "Closing run R2" for R2 and R3, "Closing run R4: scan output gates" for T16 and R4, "Self-test flags: paths set by the floorplan" for T17a to T17h, "The lane's margin in flat timing" for T18 and T19, "Hold repair at the pin" for T20, "Release 1.1: clean builds R5 to R8" for R5 to R8 and T21, "Register requests at the core release" for R9, "Diodes at macro pins and the ECO stage's slew margin" for R10 to R17, T22 and T23, and "Lane gate mapping and the ECO stage's setup margin" for T25 to T30, R18 and R19. "Lane first pass to GDS and sign-off" has F1 and F2, and "Scan shift and four-state checks" the project's own checks.

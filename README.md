@@ -4,11 +4,13 @@ Nufenen-PCG is the procedural connectivity generator of a neuromorphic chip, in 
 
 ![Routed top level, run R18: Metal2 blue, Metal3 green, Metal4 red, Metal5 purple, TopMetal1 straps yellow; the lanes are their abstracts](runs/pictures/nufenen_pcg_route.png)
 
-R18 is the run of record. It built both levels from an empty build folder at commit 24ad59e with one `make -j 2 signoff SIGNOFF_ARGS=--record` at the default 4 threads, in 1 h 42 min. Both levels give SIGNOFF PASS: the lane with setup +0.243 ns and hold +0.057 ns, the top with setup +0.570 ns, hold +0.063 ns and port skew of `core_clk` 0.478 ns at the slow corner. Every project check passes on R18's build: timing across the hierarchy (setup +0.114 ns at the slow corner in func and bist, hold +0.024 ns at the fast corner, shift mode met), read on the kit's cell Liberty; the four-state check; scan shift through all 4 and 20 chains; the rule check (0 at both levels); the clock insertion delay (0.820 to 3.754 ns); and `make antenna-gds`, which flags no gate at either level. The pending list is empty.
+R18 is the run of record. It built both levels from an empty build folder at commit 24ad59e with one `make -j 2 signoff SIGNOFF_ARGS=--record` at the default 4 threads, in 1 h 42 min. Both levels give SIGNOFF PASS: the lane with setup +0.243 ns and hold +0.057 ns, the top with setup +0.570 ns, hold +0.063 ns and port skew of `core_clk` 0.478 ns at the slow corner. Every project check passes on R18's build: timing across the hierarchy (setup +0.114 ns at the slow corner in func and bist, hold +0.024 ns at the fast corner, shift mode met), read on the kit's cell Liberty; the four-state check; scan shift through all 4 and 20 chains; the rule check (0 at both levels); the clock insertion delay (0.820 to 3.754 ns); and `make antenna-gds`, which flags no gate at either level.
+
+R19 built the same commit again from an empty build folder the same way, in 1 h 43 min. Both levels give SIGNOFF PASS again (lane +0.232/+0.054 ns, top +0.344/+0.096 ns, port skew 0.482 ns), but **timing across the hierarchy misses setup at the slow corner by 0.123 ns on 8 endpoints** in func and bist: recovery checks of the lane reset from the top's `u_reset.g_lane_reset[3].released` into lane 3's `u_accumulate.clear_row` registers. The lane's timing view gives `core_rst_n` a setup constraint of 2.138 ns where the flat path needs about 2.58 ns, 0.43 to 0.47 ns more in R15, R18 and R19 alike, so the top's own timing passes the path (+0.344 ns); R19's top clocks that register 0.615 ns later than R18's. The view's reset arc is not mended. The miss stands in `signoff/pending`. The lanes' own paths pass flat timing in both builds (+0.114 and +0.115 ns).
 
 The lane's gates are mapped by ABC's delay mapper on structural choices, which keeps the carry trees of its add-rotate-xor generator, and its ECO stage repairs setup to 0.15 ns on the kit's library, which flat timing reads too (record "Lane gate mapping and the ECO stage's setup margin"). A diode stands beside every macro input, and the ECO stage sizes the driver of every pin within a tenth of its slew limit (record "Diodes at macro pins and the ECO stage's slew margin"). The lane abstract that the top is built against blocks every layer to the outline's edge, the route and ECO stages stop on an antenna violation, hold repair puts a delay cell beside each pin that misses, the retime stage keeps every sink above the south strip at its arrival when it moves a branch, the lane's timing views limit every input to 0.30 ns, and the hand-off views are timed with the constraints' derates and read back by `make handoff-check`. The runs that led to each of these are in `runs/runs.rst` and the records it lists.
 
-Release 1.0 is the commit tagged `v1.0`, built by the release run R1 at the flow of commit 340f3f6 (record "Release 1.0"). **No later release is made**: a release needs two clean builds of one commit that both pass, and R18 is one build of commit 24ad59e.
+Release 1.0 is the commit tagged `v1.0`, built by the release run R1 at the flow of commit 340f3f6 (record "Release 1.0"). **No later release is made**: a release needs two clean builds of one commit that both pass, and of R18 and R19, both of commit 24ad59e, R19 misses flat timing. Commits after 24ad59e change only records and documents.
 
 ## Targets
 
@@ -16,7 +18,7 @@ Release 1.0 is the commit tagged `v1.0`, built by the release run R1 at the flow
 |---|---|---|---|---|
 | Setup and hold, lane, sign-off, every mode | met, slow and fast corners, 5% OCV | setup +0.243 ns, hold +0.057 ns | R18 | 24ad59e |
 | Setup and hold, top, sign-off, every mode | met, slow and fast corners, 5% OCV | setup +0.570 ns, hold +0.063 ns | R18 | 24ad59e |
-| Setup and hold across the hierarchy (project script) | met | setup +0.114 ns (slow corner, func and bist), hold +0.024 ns (fast corner), on the kit's cell Liberty; shift met | R18 | 24ad59e |
+| Setup and hold across the hierarchy (project script) | met | R18: setup +0.114 ns (slow corner, func and bist), hold +0.024 ns (fast corner), on the kit's cell Liberty; shift met. R19: **setup -0.123 ns at the slow corner in func and bist, 8 endpoints, missed** (lane reset recovery; see `signoff/pending`); hold +0.024 ns | R18, R19 | 24ad59e |
 | Sustained rate | 3,800 synapses per 1,000 cycles | 3,967 | bench `workload`, R18 | 24ad59e |
 | Spike accepted to first accumulator write | 24 cycles | 22 | bench `latency`, R18 | 24ad59e |
 | Lane starting utilization | 47% | 46.9% | R18 | 24ad59e |
@@ -73,7 +75,7 @@ The top reads the lane through its abstract and timing views, written from the r
 
 ## Open items
 
-Every sign-off miss stands in `signoff/pending` with its figure and cause, and the project's own checks that miss stand there under keys without a colon. It is empty after R18. The points below are weaknesses and limits of what was checked.
+Every sign-off miss stands in `signoff/pending` with its figure and cause, and the project's own checks that miss stand there under keys without a colon. It holds one row, R19's flat timing miss. The points below are weaknesses and limits of what was checked.
 
 - The top's ECO stage repairs the input paths' hold against an outside 0.12 ns before the top's mean register, and the reset pins' hold at their synchronizers, through a variable that only that stage sets in the constraints (`input_hold_lead`). Its setup repair sizes cells only: buffering stops on a routed database (RSZ-0074), and pin swaps did not survive the patch's route (T20).
 - The self-test flags' paths are now set by the floorplan and the place stage (record "Self-test flags: paths set by the floorplan"), +0.754 to +1.037 ns at the route stage over three perturbed trials. The ECO stage's padding failure of R3 (DPL-0033) came back in R13 and R14, on a diode that the route stage's antenna repair had set against a flop; the route and ECO stages now legalize those diodes with the padding (record "Diodes at macro pins and the ECO stage's slew margin"), and so does the route stage's antenna repair on the global routes, which stopped trial T28 the same way (record "Lane gate mapping and the ECO stage's setup margin").
@@ -82,7 +84,7 @@ Every sign-off miss stands in `signoff/pending` with its figure and cause, and t
 - Hold is repaired with one delay cell beside each pin that misses (record "Hold repair at the pin"), so no hold cell slows a shared net, at the cost of more cells: 959 at the top in R6, 1,135 in R7. The top's route stage keeps little setup margin on its global routes (+0.006 ns in R5, +0.082 ns in R6, +0.005 ns in R7, -0.051 ns in R8, +0.194 ns in R9 and +0.125 ns in R18, against the 0.2 ns it aims for). The extracted routes after the ECO stage gave +0.170, +0.199 and +0.204 ns in R5 to R7, -0.029 ns in R8 on `u_drain.lanes_open` to `drain_ready`, where R8 missed flat timing, +0.293 ns in R9 and +0.377 ns in R18.
 - Mutant survivors that no port test can see are listed with their reasons in the record "Scan shift and four-state checks". The self-test with a failing memory runs in a planted-fault bench of its own, whose probes reach inside the design, so it counts for mutants but not at a release.
 - The hand-off parasitics are the kit's nominal extraction. Sign-off's slow and fast corners scale its capacitances by 1.12 and 0.88.
-- `make handoff-check` passes on R6's, R7's, R9's and R18's views. Sign-off reads the flow platform's copy of the cell Liberty (revision 0.1.3) while the flow, flat timing and the views use the kit's (0.1.4), which is 4 to 8 ps slower a gate, so sign-off's setup figures are the more optimistic ones (record "The lane's margin in flat timing"). Flat timing, on the kit's library, passes in R18 with +0.114 ns of setup at the slow corner, the figure of the lane's own ECO stage, where sign-off gives the lane +0.243 ns.
+- `make handoff-check` passes on R6's, R7's, R9's and R18's views. Sign-off reads the flow platform's copy of the cell Liberty (revision 0.1.3) while the flow, flat timing and the views use the kit's (0.1.4), which is 4 to 8 ps slower a gate, so sign-off's setup figures are the more optimistic ones (record "The lane's margin in flat timing"). Flat timing, on the kit's library, gives the lanes' own paths +0.114 ns of setup at the slow corner in R18 and +0.115 ns in R19, the figures of the lane's own ECO stage, where sign-off gives the lane +0.243 and +0.232 ns.
 - The top's port skew and register clock slew move from build to build: port skew 0.184 ns in R4, 0.354 in R6, 0.366 in R7, 0.824 in R8, 0.534 in R9, 0.662 in R10, 0.222 in R15 and 0.478 in R18 (limit 0.5 ns); clock slew 64.5, 117.1, 143.1, 67.6, 116.0, 105.9 in R15 and 74.3 ps in R18 (limit 150 ps). R18's port skew is 0.022 ns inside its limit. Each clean build meets a different clock tree at the top, since the detailed router does not repeat at the lane and the top is built against the lane's views. R8's and R9's skew misses are traced to the retime stage's branch moves, which it judges by the arrival at the new driver alone and not by the change in the head's input wire; R7's slew, 7 ps inside its limit, is not traced.
 - Sign-off's antenna check reads the memories and the lanes through their LEF and abstracts, so it does not see a memory's own metal and gates, nor a driver that joins its net only through a higher metal. `make antenna-gds` stands in for that part: it runs a copy of the kit's antenna deck, made at run time, on each level's GDS, in which a diffusion protects a gate only from the layer whose metal joins it. It passes a gate whose ratio is above the limit of 200 but within 220 and lists it. It is not part of CI, since the top's run takes about 13 minutes.
 - The route stage's global routing of the lane is made twice: its chained rebuffers are removed between two incremental sessions, one a call, because 80 of them removed in one call inside a session ran the stage out of memory (R11, R12). Why the setup repair strings 53 rebuffers in one chain was not traced.
